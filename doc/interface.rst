@@ -1,0 +1,430 @@
+Interface
+=========
+
+Weathervane-FTM has two clock domains. The core runs on ``clk`` at 1.0 GHz and
+owns the estimate, timestamp and result streams. The register ring runs on
+``ring_clk`` at 100 MHz, asynchronous to ``clk``, and owns the ring ports and the
+configuration and status registers. Every stream uses valid and ready, and a
+beat is transferred at a rising edge of its clock where both are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion and release
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, active low, asynchronous assertion and release
+   * - ``est_valid``
+     - in
+     - 1
+     - ``clk``
+     - estimate beat valid
+   * - ``est_ready``
+     - out
+     - 1
+     - ``clk``
+     - estimate beat accepted, driven by a register
+   * - ``est_data``
+     - in
+     - 64
+     - ``clk``
+     - one tone of each chain, ``{q1, i1, q0, i0}``, 16-bit two's complement parts
+   * - ``est_first``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a frame
+   * - ``est_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a frame
+   * - ``est_frame``
+     - in
+     - 2
+     - ``clk``
+     - frame number, the same on every beat of a frame
+   * - ``ts_valid``
+     - in
+     - 1
+     - ``clk``
+     - timestamp valid
+   * - ``ts_ready``
+     - out
+     - 1
+     - ``clk``
+     - timestamp accepted, driven by a register
+   * - ``ts_data``
+     - in
+     - 48
+     - ``clk``
+     - receive timestamp of a frame in picoseconds
+   * - ``ts_frame``
+     - in
+     - 2
+     - ``clk``
+     - frame number of the timestamp
+   * - ``result_valid``
+     - out
+     - 1
+     - ``clk``
+     - result beat valid
+   * - ``result_ready``
+     - in
+     - 1
+     - ``clk``
+     - result beat taken; loads the output register directly
+   * - ``result_data``
+     - out
+     - 64
+     - ``clk``
+     - ``{flags[15:0], time[47:0]}``
+   * - ``result_last``
+     - out
+     - 1
+     - ``clk``
+     - third and last beat of a result
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring beat from the previous node
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring beat accepted, driven by a register
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     - ring beat
+   * - ``ring_in_first``
+     - in
+     - 1
+     - ``ring_clk``
+     - header beat of a message
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring beat to the next node
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring beat taken; loads the output register directly
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - ring beat
+   * - ``ring_out_first``
+     - out
+     - 1
+     - ``ring_clk``
+     - header beat of a message
+   * - ``scan_enable``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - scan test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, chains 0 to 6 on ``clk`` and 7 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, tied low in the RTL until scan insertion
+
+Estimate stream
+---------------
+
+A frame is ``N`` beats, where ``N`` is 512 with one segment and 1,024 with two
+(``TWO_SEGMENTS`` in ``CONTROL``). Beat ``i`` carries tone ``i`` of chain 0 in
+bits 31:0 (``i0`` in 15:0, ``q0`` in 31:16) and tone ``i`` of chain 1 in bits
+63:32. Tones are in ascending frequency, segment 0 first. The first beat has
+``est_first`` high, the last ``est_last`` high, and every beat of the frame
+carries the same ``est_frame``. With one chain (``TWO_CHAINS`` = 0) bits 63:32
+are ignored.
+
+``est_ready`` is high while the engine is waiting for a frame or is inside one.
+It goes low at the edge that accepts the frame's final beat and stays low until
+the last beat of that frame's result has been taken. Only one measurement is in
+flight.
+
+Framing rules, applied to accepted beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Beat without ``est_first`` while waiting for a frame
+     - discarded, ``DISCARD_COUNT`` counts it
+   * - Beat with ``est_first`` inside a frame
+     - the unfinished frame is dropped without a result, ``DISCARD_COUNT``
+       counts one, and this beat starts a new frame
+   * - ``est_last`` on beat ``i`` < ``N`` - 1 (early)
+     - frame ends, result with ``FRAMING_ERROR``, no arrival
+   * - No ``est_last`` on beat ``N`` - 1 (late)
+     - later beats are discarded up to and including the one with ``est_last``,
+       then result with ``FRAMING_ERROR``, no arrival
+   * - ``est_first`` and ``est_last`` on one beat
+     - a frame of one beat, which is early unless ``N`` is 1
+
+A framing error skips the computation, so its result follows within a few tens
+of cycles of the timestamp being matched.
+
+Timestamp stream
+----------------
+
+The engine holds one timestamp. ``ts_ready`` is high while that slot is empty.
+A measurement of frame ``F`` looks at the slot when its arrivals are ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Outcome
+   * - empty
+     - the measurement waits for a timestamp
+   * - ``ts_frame`` = ``F``
+     - used and the slot is emptied
+   * - ``ts_frame`` = ``F`` + 1 (mod 4)
+     - frame ``F``'s timestamp is taken as lost: result with
+       ``TIMESTAMP_MISSING`` and a timestamp of 0, slot kept for the next frame
+   * - ``ts_frame`` = ``F`` + 2 or ``F`` + 3 (mod 4)
+     - stale, discarded, ``DISCARD_COUNT`` counts it, and the measurement
+       looks again
+
+A timestamp may arrive before, during or after its frame's estimates. A
+timestamp for frame ``F`` + 1 sent while frame ``F`` is measured waits in the
+port until ``F``'s result has used the slot.
+
+Result stream
+-------------
+
+Each measured frame gives exactly three beats, in order: the earliest arrival
+(index 0), chain 0 (index 1) and chain 1 (index 2), with ``result_last`` on the
+third. ``result_data`` is ``{flags[15:0], time[47:0]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag bits
+     - Name
+     - Meaning
+   * - 1:0
+     - ``INDEX``
+     - beat index, 0, 1 or 2
+   * - 3:2
+     - ``FRAME``
+     - frame number from ``est_frame``
+   * - 4
+     - ``FOUND``
+     - a first path was found (beat 0: in some chain)
+   * - 5
+     - ``ABSENT``
+     - the chain was not measured (beat 2 with one chain)
+   * - 6
+     - ``FRAMING_ERROR``
+     - the frame broke the framing rules
+   * - 7
+     - ``TIMESTAMP_MISSING``
+     - no timestamp carried this frame's number
+   * - 8
+     - ``EARLIEST_CHAIN``
+     - beat 0 only: the chain that gave the earliest arrival
+   * - 15:9
+     -
+     - 0
+
+``time`` is the timestamp plus the arrival in picoseconds, modulo 2^48. Where
+``FOUND`` is 0 the arrival is 0 and ``time`` equals the timestamp. The MAC must
+discard beats until it sees index 0, which lets it find the next result after a
+core reset has cut one.
+
+``result_ready`` loads the output register in the same cycle, so the MAC may
+hold it low or toggle it in any pattern. ``result_valid``, ``result_data`` and
+``result_last`` hold their values while ``result_valid`` is high and
+``result_ready`` is low.
+
+Register ring
+-------------
+
+The ring carries two-beat messages. The header beat has ``first`` high, the
+data beat has it low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Meaning
+   * - 15
+     - 1 for a read, 0 for a write
+   * - 14
+     - done, set by the node that served the message
+   * - 13:8
+     - node number; this node is 0x05
+   * - 7:0
+     - register address
+
+Every message leaves on ``ring_out_`` in the order it arrived, one beat for
+each beat in, so the ring's controller sees each of its messages come back.
+A message for another node passes unchanged. A message for this node leaves
+with the done bit set. A write updates the register at the edge where its data
+beat is accepted. A read leaves with its data beat replaced by the register's
+value, sampled at the edge where the data beat is accepted. Writes to
+read-only or unused addresses are ignored, and reads of unused addresses
+return 0. A message already marked done is passed unchanged, whatever its
+node number.
+
+A node keeps the beats of a message together. A data beat with no header
+before it is discarded, as is a header whose data beat never comes because the
+next beat is another header. The discarded beats do not leave the node.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``IDENTITY``
+     - RO
+     - 0x5746
+     - constant
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0003
+     - bit 0 ``TWO_SEGMENTS``, bit 1 ``TWO_CHAINS``
+   * - 0x02
+     - ``NOISE_FACTOR``
+     - RW
+     - 0x0640
+     - threshold over the mean noise power, unsigned with 4 fraction bits
+       (0x0640 is 100, or 20 dB)
+   * - 0x03
+     - ``PEAK_FACTOR``
+     - RW
+     - 0x1000
+     - threshold under the peak power, unsigned with 16 fraction bits
+       (0x1000 is 1/16, or -12 dB)
+   * - 0x04
+     - ``WINDOW_START``
+     - RW
+     - 0x0300
+     - first tap of the 512-tap noise window, bits 10:0
+   * - 0x08
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - results sent since the core's last reset
+   * - 0x09
+     - ``LAST_FLAGS``
+     - RO
+     - 0
+     - flags of beat 0 of the latest result
+   * - 0x0A
+     - ``DISCARD_COUNT``
+     - RO
+     - 0
+     - beats, frames and timestamps discarded since the core's last reset
+
+``FRAME_COUNT`` and ``DISCARD_COUNT`` wrap at 2^16. The read-only registers 0x08
+to 0x0A are copied from the core when a measurement ends, so they hold the
+state at the end of the latest result and are never torn.
+
+Configuration crossing
+----------------------
+
+When a frame's first beat is accepted the core asks the ring domain for the
+configuration (``CONTROL`` to ``WINDOW_START``) by a four-phase handshake and
+waits for it before it writes the first estimate word. The ring domain copies
+its registers into a snapshot at the ring edge where it sees the request, and
+a ring write completing at that same edge is not in the snapshot. The
+measurement uses the snapshot until its result is sent, so a ring write during
+a measurement takes effect from the next frame.
+
+Status crossing
+---------------
+
+When a result's last beat is taken, the core sends ``FRAME_COUNT``,
+``LAST_FLAGS`` and ``DISCARD_COUNT`` to the ring domain by a second four-phase
+handshake, and the ring domain loads its read-only registers from that
+payload. If a new result ends while the previous status handshake is still
+running, the newer payload waits and the older one is not lost.
+
+Resets
+------
+
+Each reset is synchronised into its own domain. A port closes (ready or valid
+low) one cycle before the logic behind it enters reset and opens no earlier
+than three cycles of its clock after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - Ring domain
+   * - ``rst_n`` alone
+     - measurement, timestamp slot and output register cleared; ``est_ready``,
+       ``ts_ready`` and ``result_valid`` low; after release the engine waits for
+       a beat with ``est_first``; no status handshake starts for 64 cycles
+     - registers and configuration kept; ``FRAME_COUNT``, ``LAST_FLAGS`` and
+       ``DISCARD_COUNT`` keep their last values until the next result
+   * - ``ring_rst_n`` alone
+     - a measurement in progress finishes with the configuration it sampled; a
+       configuration request in progress is answered after the ring leaves
+       reset, with the default values
+     - registers return to their reset values; ``ring_in_ready`` and
+       ``ring_out_valid`` low; after release the node discards beats until a
+       header
+   * - both
+     - as for each alone
+     - as for each alone
+
+The payloads of both crossings are held in registers without reset, and each
+side starts a handshake only when it sees the other side idle. A core reset
+during a status handshake leaves the payload in place, so the ring domain
+loads either the whole previous status or nothing.
