@@ -354,6 +354,11 @@ Registers
      - RW
      - 0x0300
      - first tap of the 512-tap noise window, bits 10:0
+   * - 0x05
+     - ``BUTTERFLIES``
+     - RO
+     - 2
+     - radix-2 butterflies a cycle, the ``BUTTERFLIES`` parameter
    * - 0x08
      - ``FRAME_COUNT``
      - RO
@@ -377,13 +382,14 @@ state at the end of the latest result and are never torn.
 Configuration crossing
 ----------------------
 
-When a frame's first beat is accepted the core asks the ring domain for the
-configuration (``CONTROL`` to ``WINDOW_START``) by a four-phase handshake and
-waits for it before it writes the first estimate word. The ring domain copies
-its registers into a snapshot at the ring edge where it sees the request, and
-a ring write completing at that same edge is not in the snapshot. The
-measurement uses the snapshot until its result is sent, so a ring write during
-a measurement takes effect from the next frame.
+The core refreshes its copy of the configuration (``CONTROL`` to ``WINDOW_START``) by repeated four-phase
+handshakes with the ring domain. The ring domain copies its registers into a
+snapshot at the ring edge where it sees a request, and a ring write completing
+at that same edge is not in the snapshot. A frame uses the copy that the core
+holds when its first beat is accepted, and keeps it until its result is sent.
+A ring write therefore applies to every frame whose first beat comes 200 ns or
+more after the write's data beat was accepted, and to no frame that started
+before it. For a frame that starts within those 200 ns the order is free.
 
 Status crossing
 ---------------
@@ -391,8 +397,9 @@ Status crossing
 When a result's last beat is taken, the core sends ``FRAME_COUNT``,
 ``LAST_FLAGS`` and ``DISCARD_COUNT`` to the ring domain by a second four-phase
 handshake, and the ring domain loads its read-only registers from that
-payload. If a new result ends while the previous status handshake is still
-running, the newer payload waits and the older one is not lost.
+payload. If a result ends while a status handshake is running, the core sends
+its counters again once that handshake has finished, so the ring domain
+always ends up with the latest values, though it may skip one in between.
 
 Resets
 ------
