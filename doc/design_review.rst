@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and it was reviewed a second time later by
+reading it against the requirements. Each row below is a failing case that
+held for the plan, its severity, what we changed, and the test or run that
+covers it. Test names are the testbench's runs (``+test=NAME``), the unit
+benches under ``tests/unit/`` and the model tests in ``tests/test_model.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 8 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A path at 32 taps gave an arrival of -2,048 instead of +2,048, because
+       the arrival formula had the slope's sign backwards.
+     - high
+     - Phase is atan2(Q, I), the inverse transform uses e^(+j), and the
+       arrival is ``pos - 2s`` in 1/64 tap.
+     - model test ``single_path``; bench ``paths`` (path at 32 taps gives
+       100,000 ps; two paths give 20 taps)
+   * - A registered ``result_ready`` repeated or lost beats when ready
+       toggled.
+     - high
+     - ``result_ready`` and ``ring_out_ready`` drive the output register's
+       load enable directly.
+     - bench ``result_stall``; port budget in sign-off timing
+   * - A port could accept a beat at the edge where the logic behind it
+       entered reset, and the beat was lost.
+     - high
+     - The synchroniser's output is registered once more to reset the logic,
+       and every ready and valid output is held low while either is asserted
+       and for three cycles after.
+     - bench ``core_reset`` and ``ring_reset``
+   * - The ring had no flow control, so a ring reset lost a write.
+     - high
+     - ``ring_in_ready`` and ``ring_out_ready``, with a skid buffer;
+       ``ring_in_ready`` stays low through the reset.
+     - bench ``ring_reset``
+   * - A 24-bit unwrap register folded delays beyond 256 taps, so a path at
+       512 taps landed in the noise window and was lost.
+     - high
+     - A 3-bit count of the register's wraps, updated a cycle later, gives
+       the fit 27 bits.
+     - model test ``unwrap_register``; bench ``paths`` (slopes of ±16,384
+       and ±25,600 a tone)
+   * - A frame cut by a core reset could not be told from the next one.
+     - medium
+     - Bits 1:0 of the flags give the beat's index, and the MAC discards
+       beats until index 0.
+     - bench ``core_reset`` (reset between beats 1 and 2)
+   * - Six SRAMs at 5 mW over one row, fed from one point a bump, gave about
+       3.9% of static drop against 3%.
+     - high
+     - A row of bumps over the SRAMs, each bump given as several points on
+       the M9 straps, and the widest M8 and M9 straps over the row.
+     - IR drop run of the first full pass (not run yet)
+   * - The 14-cycle stage rule, read as first read to last write, could not
+       be met by any schedule.
+     - medium
+     - The rule is per word pair, from its read request to its write
+       request, and a stage takes ``1024 / BUTTERFLIES + 14`` cycles.
+     - assertion in ``fft_sequencer``; the workload's
+       ``measurement_cycles``
+   * - The sizing rule could pick one butterfly and miss a fixed 24,000-cycle
+       limit.
+     - medium
+     - The limit scales as ``12,700 + 22,600 / BUTTERFLIES``.
+     - goal ``measurement_cycle_margin`` from bench ``workload``
+   * - The transform could not fit between two SRAM channels at a sane
+       density.
+     - medium
+     - The transform takes the band over all four transform SRAMs, and
+       search and result take the east strip.
+     - placement density map in ``runs/``
+   * - The grid had no path from M8 down to M6.
+     - medium
+     - Vertical M7 straps join M6 to M8, with the cut pitches the deck needs.
+     - ``check_power_grid`` at floorplan
+   * - Flops behind a clock gate never saw their synchronous reset.
+     - medium
+     - The ``clock_gate`` wrapper enables on its enable ORed with the
+       domain's reset.
+     - bench ``core_reset`` (the timestamp slot after reset)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 8 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A clean strong path has sidelobes about 13.5 dB down at tap -3. A
+       threshold set from the noise floor alone crosses near tap -89, about
+       280 ns early, and no single noise ratio serves both strong and weak
+       paths.
+     - high
+     - The search also finds the peak power, and the threshold is the larger
+       of the noise term and ``PEAK_FACTOR`` times the peak (1/16 by
+       default, above the sidelobes).
+     - model test ``sidelobes``; bench ``paths``
+   * - A core reset in mid-frame paired every later frame with the wrong
+       timestamp, because the rest of the cut frame looked like a legal
+       frame.
+     - high
+     - ``est_first`` and a 2-bit frame number on both input streams. After a
+       reset the engine discards beats until ``est_first``, and the timestamp
+       slot is matched by frame number.
+     - bench ``core_reset`` and ``framing`` (stale and missing timestamps)
+   * - After a ring reset alone the node took a data beat for a header and
+       stayed misaligned.
+     - high
+     - ``ring_in_first`` and ``ring_out_first`` mark the header. After a
+       reset the node discards beats until a header, and a header ends any
+       unfinished message.
+     - bench ``ring_reset`` and ``registers``
+   * - A core reset during the status handshake let the ring record cleared
+       or changing status as valid.
+     - medium
+     - The payload registers have no reset, and after a core reset the core
+       starts no status handshake for 64 cycles and until it sees the
+       acknowledge low.
+     - unit bench of ``status_crossing`` with a core reset in mid-handshake

@@ -1,0 +1,146 @@
+"""Checks of the reference model against the cases the specification names."""
+
+import cmath
+import math
+import os
+import random
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import ftm_model as model
+import generate_cases
+
+
+def tones(paths, count=1024, amplitude=9000, noise=0.0, seed=3):
+    return [
+        (i, q)
+        for i, q in generate_cases.channel(
+            [(gain, delay, 0.4) for gain, delay in paths], count, amplitude, noise, seed)
+    ]
+
+
+def arrival(paths, config=None, **keywords):
+    return model.measure_chain(tones(paths, **keywords), config or model.DEFAULT_CONFIG)
+
+
+def test_single_path():
+    result = arrival([(1.0, 32)])
+    assert result["found"]
+    assert result["arrival"] == 2048, result["arrival"]
+    assert model.arrival_ps(result["arrival"]) == 100000
+
+
+def test_two_paths():
+    result = arrival([(0.5, 20), (1.0, 30)])
+    assert result["found"]
+    assert abs(result["arrival"] - 20 * 64) <= 32, result["arrival"]
+
+
+def test_extreme_slopes():
+    for delay, slope in ((512, -16384), (-512, 16384), (800, -25600), (-800, 25600)):
+        result = arrival([(1.0, delay)])
+        assert result["fit"]["slope8"] == slope * 256, (delay, result["fit"]["slope8"])
+        assert result["arrival"] == delay * 64, (delay, result["arrival"])
+
+
+def test_unwrap_register():
+    generator = random.Random(5)
+    for _ in range(20):
+        phases = [generator.randrange(65536) for _ in range(1024)]
+        assert model.unwrap(phases) == model.unwrap_register(phases)
+    for slope in (-32768, -25600, 25600, 32767):
+        phases = [(i * slope) & 0xFFFF for i in range(1024)]
+        assert model.unwrap(phases) == model.unwrap_register(phases)
+
+
+def test_sidelobes():
+    # Without the peak term the noise threshold crosses on a far sidelobe
+    noise_only = dict(model.DEFAULT_CONFIG, peak_factor=0)
+    early = arrival([(1.0, 32)], config=noise_only, noise=1.0)
+    assert early["found"]
+    assert early["arrival"] < 2048 - 50 * 64, early["arrival"]
+    clean = arrival([(1.0, 32)], noise=1.0)
+    assert clean["arrival"] == 2048, clean["arrival"]
+
+
+def test_no_path():
+    result = model.measure_chain([(0, 0)] * 1024, model.DEFAULT_CONFIG)
+    assert not result["found"]
+    noise = tones([], noise=300.0)
+    assert not model.measure_chain(noise, model.DEFAULT_CONFIG)["found"]
+
+
+def test_cordic_accuracy():
+    generator = random.Random(9)
+    for _ in range(2000):
+        i = generator.randrange(-32768, 32768)
+        q = generator.randrange(-32768, 32768)
+        if abs(i) + abs(q) < 64:
+            continue
+        exact = (math.atan2(q, i) / (2 * math.pi) * 65536) % 65536
+        error = (model.cordic_vector(i, q) - exact + 32768) % 65536 - 32768
+        # Truncated shifts cost angle resolution on small vectors
+        assert abs(error) <= 4 + 10000 / abs(complex(i, q)), (i, q, error)
+        angle = generator.randrange(65536)
+        rotated = complex(i, q) * cmath.exp(2j * math.pi * angle / 65536)
+        got = model.cordic_rotate(i, q, angle)
+        if abs(rotated.real) < 32760 and abs(rotated.imag) < 32760:
+            # Phase steps of the arctangent table and shift truncation grow with the magnitude
+            tolerance = 4 + abs(rotated) * 4e-4
+            assert abs(got[0] - rotated.real) <= tolerance and abs(got[1] - rotated.imag) <= tolerance, (i, q, angle, got)
+
+
+def test_twiddle():
+    for exponent in range(2048):
+        wr, wi = model.twiddle(exponent)
+        exact = cmath.exp(2j * math.pi * exponent / 2048) * 32768
+        assert abs(wr - exact.real) <= 1 and abs(wi - exact.imag) <= 1, exponent
+
+
+def test_result_flags():
+    chains = [{"found": True, "arrival": 640}, {"found": True, "arrival": -64}]
+    beats = model.result_beats(2, 1000, chains)
+    assert [beat >> 48 for beat in beats] == [0x0118, 0x0019, 0x001A]
+    assert beats[0] & ((1 << 48) - 1) == (1000 - 3125) & ((1 << 48) - 1)
+
+
+def test_cases_current():
+    with tempfile.TemporaryDirectory() as folder:
+        saved = generate_cases.OUTPUT
+        generate_cases.OUTPUT = folder
+        try:
+            generate_cases.main()
+        finally:
+            generate_cases.OUTPUT = saved
+        names = sorted(os.listdir(folder))
+        assert names == sorted(n for n in os.listdir(os.path.join(ROOT, "tests", "cases")) if n.endswith(".hex"))
+        for name in names:
+            with open(os.path.join(folder, name)) as fresh, \
+                    open(os.path.join(ROOT, "tests", "cases", name)) as committed:
+                assert fresh.read() == committed.read(), name
+
+
+def main():
+    tests = [(name, function) for name, function in sorted(globals().items())
+             if name.startswith("test_") and callable(function)]
+    passed = 0
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            print("FAIL %s: %r" % (name, error))
+        else:
+            passed += 1
+            print("ok   %s" % name)
+    print("model: %d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
