@@ -27,7 +27,8 @@ Ports
      - in
      - 1
      -
-     - core reset, active low, asynchronous assertion and release
+     - core reset, active low, asynchronous to ``clk``, held for at least
+       three ``clk`` cycles with the clock running
    * - ``ring_clk``
      - in
      - 1
@@ -37,7 +38,8 @@ Ports
      - in
      - 1
      -
-     - ring reset, active low, asynchronous assertion and release
+     - ring reset, active low, asynchronous to ``ring_clk``, held for at
+       least three ``ring_clk`` cycles with the clock running
    * - ``est_valid``
      - in
      - 1
@@ -183,7 +185,9 @@ are ignored.
 ``est_ready`` is high while the engine is waiting for a frame or is inside one.
 It goes low at the edge that accepts the frame's final beat and stays low until
 the last beat of that frame's result has been taken. Only one measurement is in
-flight.
+flight. After a core reset ``est_ready`` also stays low until the core holds its
+first copy of the configuration (see Configuration crossing), which takes at
+most 20 ring cycles (200 ns) once both domains are out of reset.
 
 Framing rules, applied to accepted beats:
 
