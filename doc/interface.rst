@@ -410,7 +410,12 @@ Resets
 
 Each reset is synchronised into its own domain. A port closes (ready or valid
 low) one cycle before the logic behind it enters reset and opens no earlier
-than three cycles of its clock after the reset ends.
+than three cycles of its clock after the reset ends. Counting the rising edges
+of the domain's clock from the fall of the reset input, the port's ready and
+valid outputs are low after the second edge, so no handshake completes at the
+third edge or later, and the logic is reset at the fourth edge. Counting from
+the rise of the reset input, the logic leaves reset at the fourth edge and the
+port opens no earlier than the seventh.
 
 .. list-table::
    :header-rows: 1

@@ -77,7 +77,7 @@ With ``m[i] = 2i - (N - 1)`` (odd, symmetric about the band's centre):
 * slope with 8 fraction bits, ``s8 = (M * R_N + 2^43) >> 44``, where
   ``R_N = round(2^53 / Σ m^2)`` and ``Σ m^2 = N (N^2 - 1) / 3``, which gives
   ``R_512`` = 201,327,360 and ``R_1024`` = 25,165,848,
-* mean with 8 fraction bits, ``a8 = (S << 8 + N/2) >> log2(N)``,
+* mean with 8 fraction bits, ``a8 = ((S << 8) + N/2) >> log2(N)``,
 * intercept at ``k = 0`` with 8 fraction bits,
   ``c8 = ((phase[0] << 8) + a8 + (s8 >> 1)) mod 2^24``.
 
