@@ -26,24 +26,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ftm_engine_tb",
-    "files": ["tb/ftm_engine_tb.sv"],
+    "files": [
+      "tb/ftm_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +case=tests/cases/workload.hex"]
+    "plusargs": [
+      "+test=workload +case=tests/cases/workload.hex",
+      "+test=paths +case=tests/cases/paths.hex",
+      "+test=framing +case=tests/cases/framing.hex +stall=1 +seed=3",
+      "+test=config +case=tests/cases/config.hex +stall=1 +seed=4",
+      "+test=result_stall +case=tests/cases/short.hex +seed=5",
+      "+test=core_reset +case=tests/cases/short.hex +seed=6",
+      "+test=ring_reset +case=tests/cases/config.hex +seed=7",
+      "+test=registers +case=tests/cases/short.hex +seed=8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ftm_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ftm_engine_func.sdc"]},
-  "goal": {"figure": "measurement_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ftm_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "measurement_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -204,8 +204,9 @@ Framing rules, applied to accepted beats:
    * - ``est_last`` on beat ``i`` < ``N`` - 1 (early)
      - frame ends, result with ``FRAMING_ERROR``, no arrival
    * - No ``est_last`` on beat ``N`` - 1 (late)
-     - later beats are discarded up to and including the one with ``est_last``,
-       then result with ``FRAMING_ERROR``, no arrival
+     - later beats are discarded up to and including the one with ``est_last``
+       (``DISCARD_COUNT`` does not count them), then result with
+       ``FRAMING_ERROR``, no arrival
    * - ``est_first`` and ``est_last`` on one beat
      - a frame of one beat, which is early unless ``N`` is 1
 

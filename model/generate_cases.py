@@ -2,7 +2,7 @@
 
 Each line of a case file is 18 hex digits: bits 71:68 give the record type
 (1 estimate beat, 2 timestamp, 3 expected result beat, 4 register write,
-15 end), bits 67:64 its flags and bits 63:0 its payload.
+5 expected register value, 15 end), bits 67:64 its flags and bits 63:0 its payload.
 """
 
 import cmath
@@ -21,6 +21,9 @@ REGISTER_CONTROL = 0x01
 REGISTER_NOISE_FACTOR = 0x02
 REGISTER_PEAK_FACTOR = 0x03
 REGISTER_WINDOW_START = 0x04
+REGISTER_FRAME_COUNT = 0x08
+REGISTER_LAST_FLAGS = 0x09
+REGISTER_DISCARD_COUNT = 0x0A
 
 MASK48 = (1 << 48) - 1
 
@@ -74,6 +77,9 @@ class Case:
             self.config["peak_factor"] = value
         elif address == REGISTER_WINDOW_START:
             self.config["window_start"] = value & 0x7FF
+
+    def expect_register(self, address, value):
+        self.estimates.append((5, 0, (address << 16) | value))
 
     def send_beats(self, words, frame, first=True, last=True):
         for index, word in enumerate(words):
@@ -257,6 +263,11 @@ def framing():
     case.measured_frame(0, words, stream)
     case.send_beats(other, 1)
     case.measured_frame(1, other, stream)
+
+    # Three early beats, one dropped frame and one stale timestamp
+    case.expect_register(REGISTER_FRAME_COUNT, 5)
+    case.expect_register(REGISTER_LAST_FLAGS, case.results[-3][2] >> 48)
+    case.expect_register(REGISTER_DISCARD_COUNT, 5)
     return case
 
 

@@ -1,0 +1,1175 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level bench of ftm_engine, one run for each +test
+module ftm_engine_tb;
+
+  // Register map
+  localparam logic [7:0] IDENTITY      = 8'h00;
+  localparam logic [7:0] CONTROL       = 8'h01;
+  localparam logic [7:0] NOISE_FACTOR  = 8'h02;
+  localparam logic [7:0] PEAK_FACTOR   = 8'h03;
+  localparam logic [7:0] WINDOW_START  = 8'h04;
+  localparam logic [7:0] BUTTERFLIES   = 8'h05;
+  localparam logic [7:0] FRAME_COUNT   = 8'h08;
+  localparam logic [7:0] LAST_FLAGS    = 8'h09;
+  localparam logic [7:0] DISCARD_COUNT = 8'h0A;
+
+  localparam logic [5:0]  NODE = 6'h05;
+  localparam logic [15:0] DONE = 16'h4000;
+  localparam logic [15:0] IDENTITY_VALUE = 16'h5746;
+  localparam logic [15:0] BUTTERFLIES_VALUE = 16'd2;
+
+  // Record types of a case file
+  localparam logic [3:0] ESTIMATE  = 4'd1;
+  localparam logic [3:0] TIMESTAMP = 4'd2;
+  localparam logic [3:0] RESULT    = 4'd3;
+  localparam logic [3:0] WRITE     = 4'd4;
+  localparam logic [3:0] CHECK     = 4'd5;
+  localparam logic [3:0] CASE_END  = 4'd15;
+
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_RANDOM, READY_LOW, READY_UNTIL_LAST} ready_mode_t;
+
+  // Run settings
+  string  test_name = "";
+  string  case_path = "";
+  int     seed = 1;
+  bit     stall = 1'b0;
+  real    clk_period = 1.0;
+  real    ring_period = 10.0;
+  longint max_cycles = 3_000_000;
+  longint idle_limit = 40_000;
+
+  // Clocks, resets and ports
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+
+  logic        est_valid = 1'b0;
+  logic        est_ready;
+  logic [63:0] est_data = '0;
+  logic        est_first = 1'b0;
+  logic        est_last = 1'b0;
+  logic [1:0]  est_frame = '0;
+
+  logic        ts_valid = 1'b0;
+  logic        ts_ready;
+  logic [47:0] ts_data = '0;
+  logic [1:0]  ts_frame = '0;
+
+  logic        result_valid;
+  logic        result_ready = 1'b0;
+  logic [63:0] result_data;
+  logic        result_last;
+
+  logic        ring_in_valid = 1'b0;
+  logic        ring_in_ready;
+  logic [15:0] ring_in_data = '0;
+  logic        ring_in_first = 1'b0;
+
+  logic        ring_out_valid;
+  logic        ring_out_ready = 1'b0;
+  logic [15:0] ring_out_data;
+  logic        ring_out_first;
+
+  logic [7:0]  scan_out;
+
+  ftm_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .est_valid      (est_valid),
+    .est_ready      (est_ready),
+    .est_data       (est_data),
+    .est_first      (est_first),
+    .est_last       (est_last),
+    .est_frame      (est_frame),
+    .ts_valid       (ts_valid),
+    .ts_ready       (ts_ready),
+    .ts_data        (ts_data),
+    .ts_frame       (ts_frame),
+    .result_valid   (result_valid),
+    .result_ready   (result_ready),
+    .result_data    (result_data),
+    .result_last    (result_last),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_first  (ring_in_first),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .ring_out_first (ring_out_first),
+    .scan_enable    (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts 3.3 ns late so that its edges never meet those of clk.
+  initial begin
+    #3.3;
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  // Bench inputs change only at falling edges, copied from these next values. A change made
+  // in the slot of a rising edge can reach the design's flip-flops at that same edge in Verilator.
+  bit          est_next_valid = 1'b0;
+  logic [71:0] est_next_record = '0;
+  int          est_next_token = 0;
+  int          est_token = 0;
+  bit          ts_next_valid = 1'b0;
+  logic [71:0] ts_next_record = '0;
+  int          ts_next_token = 0;
+  int          ts_token = 0;
+  bit          result_ready_next = 1'b0;
+  bit          ring_next_valid = 1'b0;
+  logic [16:0] ring_next_beat = '0;
+  int          ring_next_token = 0;
+  int          ring_token = 0;
+  bit          ring_out_ready_next = 1'b0;
+
+  always @(negedge clk) begin
+    est_valid = est_next_valid;
+    est_data = est_next_record[63:0];
+    est_first = est_next_record[64];
+    est_last = est_next_record[65];
+    est_frame = est_next_record[67:66];
+    est_token = est_next_token;
+    ts_valid = ts_next_valid;
+    ts_data = ts_next_record[47:0];
+    ts_frame = ts_next_record[67:66];
+    ts_token = ts_next_token;
+    result_ready = result_ready_next;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_in_valid = ring_next_valid;
+    ring_in_first = ring_next_beat[16];
+    ring_in_data = ring_next_beat[15:0];
+    ring_token = ring_next_token;
+    ring_out_ready = ring_out_ready_next;
+  end
+
+  // Verdict
+  task automatic fail(string message);
+    $display("%0.3f ns: ERROR: %s", $realtime, message);
+    $display("BENCH FAIL");
+    $finish;
+    forever #1000;
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+    @(posedge clk);
+  endtask
+
+  // Case file
+  logic [71:0] case_mem [0:32767];
+  int          est_list[$];
+  int          est_wait[$];
+  int          ts_list[$];
+  logic [64:0] case_results[$];
+  bit          no_discards;   // no stray beats, no dropped or late frame, one matching timestamp a frame
+
+  task automatic load_case();
+    int closed = 0;
+    int beats = 0;
+    int size = 1024;
+    bit open = 1'b0;
+    bit ended = 1'b0;
+    logic [1:0] frames[$];
+    logic [71:0] record;
+
+    if (!$value$plusargs("case=%s", case_path)) fail("no +case= file given");
+    for (int i = 0; i < $size(case_mem); i++) case_mem[i] = '0;
+    $readmemh(case_path, case_mem);
+    est_list.delete();
+    est_wait.delete();
+    ts_list.delete();
+    case_results.delete();
+    no_discards = 1'b1;
+
+    for (int i = 0; i < $size(case_mem) && !ended; i++) begin
+      record = case_mem[i];
+      case (record[71:68])
+        ESTIMATE: begin
+          est_list.push_back(i);
+          est_wait.push_back(0);
+          if (record[64]) begin
+            if (open) no_discards = 1'b0;
+            open = 1'b1;
+            beats = 0;
+          end else if (!open) begin
+            no_discards = 1'b0;
+          end
+          beats++;
+          if (open && beats > size) no_discards = 1'b0;
+          if (open && record[65]) begin
+            open = 1'b0;
+            closed++;
+            frames.push_back(record[67:66]);
+          end
+        end
+        TIMESTAMP: ts_list.push_back(i);
+        RESULT: case_results.push_back({record[64], record[63:0]});
+        WRITE, CHECK: begin
+          est_list.push_back(i);
+          est_wait.push_back(3 * closed);
+          if (record[71:68] == WRITE && record[23:16] == CONTROL) size = record[0] ? 1024 : 512;
+        end
+        CASE_END: ended = 1'b1;
+        default: fail($sformatf("%s: entry %0d has the unknown type %0d (or the file ends without an end record)",
+                                case_path, i + 1, record[71:68]));
+      endcase
+    end
+    if (!ended) fail($sformatf("%s: no end record", case_path));
+    if (case_results.size() != 3 * closed)
+      fail($sformatf("%s: %0d result beats for %0d frames", case_path, case_results.size(), closed));
+    if (ts_list.size() != frames.size()) no_discards = 1'b0;
+    foreach (ts_list[k]) if (k < frames.size() && case_mem[ts_list[k]][67:66] != frames[k]) no_discards = 1'b0;
+    $display("case %s: %0d estimate and register records, %0d timestamps, %0d result beats",
+             case_path, est_list.size(), ts_list.size(), case_results.size());
+  endtask
+
+  task automatic expect_case_results();
+    foreach (case_results[i]) expected_beats.push_back(case_results[i]);
+  endtask
+
+  // Core-side monitor state
+  longint      cycle = 0;
+  longint      last_activity = 0;
+  bit          armed = 1'b0;
+  bit          core_fell = 1'b0;
+  bit          core_resetting = 1'b1;
+  int          core_edges = -2;
+  int          core_released = 0;
+
+  bit          in_frame = 1'b0;
+  bit          est_blocked = 1'b0;
+  int          est_grace = 0;
+  int          est_beats = 0;
+  int          est_firsts = 0;
+  longint      frame_start = 0;
+  int          ts_taken = 0;
+
+  logic [64:0] expected_beats[$];
+  ready_mode_t result_mode = READY_HIGH;
+  int          result_index = 0;
+  int          beats_matched = 0;
+  int          results_done = 0;
+  int          core_results = 0;
+  logic [15:0] beat0_flags = '0;
+  logic [15:0] last_flags = '0;
+  longint      worst_cycles = 0;
+  bit          prev_valid = 1'b0;
+  bit          prev_ready = 1'b0;
+  bit          prev_last = 1'b0;
+  logic [63:0] prev_data = '0;
+
+  always @(negedge rst_n) core_fell = 1'b1;
+  always @(posedge clk) core_monitor();
+
+  task automatic core_monitor();
+    cycle++;
+
+    // core reset window
+    if (core_fell) begin
+      core_fell = 1'b0;
+      core_resetting = 1'b1;
+      core_edges = 0;
+      core_released = 0;
+    end
+    if (core_resetting) begin
+      core_edges++;
+      if (rst_n) core_released++;
+      if (core_edges >= 2 && (est_ready || ts_ready || result_valid))
+        fail($sformatf("core port open in reset: est_ready %b ts_ready %b result_valid %b, edge %0d after rst_n fell, %0d after release",
+                       est_ready, ts_ready, result_valid, core_edges, core_released));
+    end
+
+    // estimate port
+    if (est_blocked && est_ready)
+      fail("est_ready high after an accepted est_last before the last beat of its result was taken");
+    if (armed && !core_resetting && !est_blocked && est_grace == 0 && !est_ready)
+      fail("est_ready low while the engine waits for a frame or is inside one");
+    if (est_valid && est_ready) begin
+      last_activity = cycle;
+      est_beats++;
+      if (est_first) begin
+        est_firsts++;
+        in_frame = 1'b1;
+        frame_start = cycle;
+      end
+      if (est_last && in_frame) begin
+        in_frame = 1'b0;
+        est_blocked = 1'b1;
+      end
+    end
+
+    // timestamp port
+    if (ts_valid && ts_ready) begin
+      last_activity = cycle;
+      ts_taken++;
+    end
+
+    // result port
+    if (armed && !core_resetting && prev_valid && !prev_ready &&
+        (!result_valid || result_data != prev_data || result_last != prev_last))
+      fail($sformatf("result beat not held until taken: was %h last %b, now valid %b %h last %b",
+                     prev_data, prev_last, result_valid, result_data, result_last));
+    if (result_valid && result_ready) take_result();
+    prev_valid = result_valid;
+    prev_ready = result_ready;
+    prev_data = result_data;
+    prev_last = result_last;
+
+    // state cleared by the core reset
+    if (core_resetting) begin
+      in_frame = 1'b0;
+      est_blocked = 1'b0;
+      result_index = 0;
+      core_results = 0;
+      if (core_released >= 3) begin
+        core_resetting = 1'b0;
+        est_grace = 32;
+      end
+    end
+    if (est_grace > 0) est_grace--;
+
+    // watchdog
+    if (cycle - last_activity > idle_limit || cycle > max_cycles)
+      fail($sformatf("watchdog after %0d cycles, %0d of them idle: %0d estimate beats and %0d timestamps accepted, %0d result beats matched and %0d still expected, est_ready %b ts_ready %b result_valid %b",
+                     cycle, cycle - last_activity, est_beats, ts_taken, beats_matched, expected_beats.size(),
+                     est_ready, ts_ready, result_valid));
+
+    // result_ready for the next edge
+    case (result_mode)
+      READY_HIGH, READY_UNTIL_LAST: result_ready_next = armed;
+      READY_TOGGLE: result_ready_next = armed && !result_ready;
+      READY_RANDOM: result_ready_next = armed && $urandom_range(1) == 1;
+      default: result_ready_next = 1'b0;
+    endcase
+  endtask
+
+  task automatic take_result();
+    logic [1:0]  index = result_data[49:48];
+    logic [64:0] expected;
+
+    last_activity = cycle;
+    if (expected_beats.size() == 0)
+      fail($sformatf("result beat %0d was not expected: got %h last %b", beats_matched, result_data, result_last));
+    expected = expected_beats.pop_front();
+    if (expected != {result_last, result_data})
+      fail($sformatf("result beat %0d mismatch: expected %h last %b, got %h last %b",
+                     beats_matched, expected[63:0], expected[64], result_data, result_last));
+    if (index != 2'(result_index) || result_last != (index == 2'd2))
+      fail($sformatf("result beat %0d has index %0d and result_last %b where index %0d was due",
+                     beats_matched, index, result_last, result_index));
+    beats_matched++;
+    result_index = (index == 2'd2) ? 0 : int'(index) + 1;
+    if (index == 2'd0) beat0_flags = result_data[63:48];
+    if (result_mode == READY_UNTIL_LAST && index == 2'd1) result_mode = READY_LOW;
+    if (result_last) begin
+      results_done++;
+      core_results++;
+      last_flags = beat0_flags;
+      est_blocked = 1'b0;
+      est_grace = 8;
+      if (cycle - frame_start > worst_cycles) worst_cycles = cycle - frame_start;
+    end
+  endtask
+
+  task automatic wait_results(int count);
+    while (beats_matched < count) @(posedge clk);
+  endtask
+
+  // Ring-side monitor state
+  bit          ring_armed = 1'b0;
+  bit          ring_fell = 1'b0;
+  bit          ring_resetting = 1'b1;
+  int          ring_edges = -2;
+  int          ring_released = 0;
+  ready_mode_t ring_out_mode = READY_HIGH;
+  logic [16:0] ring_beats_out[$];
+  bit          ring_prev_valid = 1'b0;
+  bit          ring_prev_ready = 1'b0;
+  logic [16:0] ring_prev_beat = '0;
+
+  always @(negedge ring_rst_n) ring_fell = 1'b1;
+  always @(posedge ring_clk) ring_monitor();
+
+  task automatic ring_monitor();
+    // ring reset window
+    if (ring_fell) begin
+      ring_fell = 1'b0;
+      ring_resetting = 1'b1;
+      ring_edges = 0;
+      ring_released = 0;
+    end
+    if (ring_resetting) begin
+      ring_edges++;
+      if (ring_rst_n) ring_released++;
+      if (ring_edges >= 2 && (ring_in_ready || ring_out_valid))
+        fail($sformatf("ring port open in reset: ring_in_ready %b ring_out_valid %b, edge %0d after ring_rst_n fell, %0d after release",
+                       ring_in_ready, ring_out_valid, ring_edges, ring_released));
+    end
+
+    // output hold rule and capture
+    if (ring_armed && !ring_resetting && ring_prev_valid && !ring_prev_ready &&
+        (!ring_out_valid || {ring_out_first, ring_out_data} != ring_prev_beat))
+      fail($sformatf("ring_out beat not held until taken: was %h, now valid %b %h",
+                     ring_prev_beat, ring_out_valid, {ring_out_first, ring_out_data}));
+    if (ring_out_valid && ring_out_ready) begin
+      ring_beats_out.push_back({ring_out_first, ring_out_data});
+      last_activity = cycle;
+    end
+    if (ring_in_valid && ring_in_ready) last_activity = cycle;
+    ring_prev_valid = ring_out_valid;
+    ring_prev_ready = ring_out_ready;
+    ring_prev_beat = {ring_out_first, ring_out_data};
+
+    if (ring_resetting && ring_released >= 3) ring_resetting = 1'b0;
+
+    case (ring_out_mode)
+      READY_HIGH: ring_out_ready_next = ring_armed;
+      READY_RANDOM: ring_out_ready_next = ring_armed && $urandom_range(1) == 1;
+      default: ring_out_ready_next = 1'b0;
+    endcase
+  endtask
+
+  // Estimate driver
+  bit est_abort = 1'b0;
+  bit est_hold = 1'b0;
+  int est_driving = 0;
+  int writes_applied = 0;
+
+  task automatic est_idle();
+    est_next_valid = 1'b0;
+    if (stall) est_next_record = {$urandom, $urandom, $urandom};
+  endtask
+
+  // The beat stays on the port when a reset scenario aborts it.
+  task automatic est_send(logic [71:0] record, output bit taken);
+    int token = est_next_token + 1;
+    est_next_valid = 1'b1;
+    est_next_record = record;
+    est_next_token = token;
+    forever begin
+      @(posedge clk);
+      if (est_valid && est_ready && est_token == token) begin
+        taken = 1'b1;
+        est_idle();
+        return;
+      end
+      if (est_abort) begin
+        taken = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // Plays est_list[from:to-1]. Register records wait for the results of every frame before them.
+  task automatic drive_estimates(int from, int to, int result_base);
+    bit taken;
+    logic [71:0] record;
+
+    est_driving++;
+    for (int p = from; p < to; p++) begin
+      record = case_mem[est_list[p]];
+      if (record[71:68] == ESTIMATE) begin
+        if (record[64]) begin
+          while (est_hold) @(posedge clk);
+        end
+        if (stall && $urandom_range(3) == 0) repeat ($urandom_range(6, 1)) @(posedge clk);
+        est_send(record, taken);
+        if (!taken) begin
+          est_driving--;
+          return;
+        end
+      end else begin
+        wait_results(result_base + est_wait[p]);
+        if (record[71:68] == WRITE) apply_write(record[23:16], record[15:0]);
+        else check_register(record[23:16], record[15:0]);
+      end
+    end
+    est_driving--;
+  endtask
+
+  // Timestamp driver
+  int ts_driving = 0;
+
+  task automatic ts_send(logic [71:0] record);
+    int token = ts_next_token + 1;
+    ts_driving++;
+    ts_next_valid = 1'b1;
+    ts_next_record = record;
+    ts_next_token = token;
+    do @(posedge clk); while (!(ts_valid && ts_ready && ts_token == token));
+    ts_next_valid = 1'b0;
+    if (stall) ts_next_record = {$urandom, $urandom, $urandom};
+    ts_driving--;
+  endtask
+
+  // Timestamp k goes shortly after the k-th first beat of the case has been accepted.
+  task automatic drive_timestamps(int first_base);
+    for (int k = 0; k < ts_list.size(); k++) begin
+      while (est_firsts < first_base + k + 1) @(posedge clk);
+      repeat (stall ? $urandom_range(40) : 4) @(posedge clk);
+      ts_send(case_mem[ts_list[k]]);
+    end
+  endtask
+
+  task automatic run_case();
+    int result_base = beats_matched;
+    int first_base = est_firsts;
+
+    expect_case_results();
+    fork
+      drive_estimates(0, est_list.size(), result_base);
+      drive_timestamps(first_base);
+    join
+    wait_results(result_base + case_results.size());
+  endtask
+
+  // Ring master
+  bit          ring_busy = 1'b0;
+  logic [15:0] shadow [1:4] = '{16'h0003, 16'h0640, 16'h1000, 16'h0300};
+
+  function automatic logic [15:0] header(bit read, logic [5:0] node, logic [7:0] address);
+    return {read, 1'b0, node, address};
+  endfunction
+
+  function automatic logic [15:0] field_mask(logic [7:0] address);
+    case (address)
+      CONTROL: return 16'h0003;
+      WINDOW_START: return 16'h07FF;
+      default: return 16'hFFFF;
+    endcase
+  endfunction
+
+  // Expected read data before the first result, when the status registers still hold 0
+  function automatic logic [15:0] register_value(logic [7:0] address);
+    case (address)
+      IDENTITY: return IDENTITY_VALUE;
+      CONTROL, NOISE_FACTOR, PEAK_FACTOR, WINDOW_START: return shadow[address];
+      BUTTERFLIES: return BUTTERFLIES_VALUE;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  task automatic ring_lock();
+    while (ring_busy) @(posedge ring_clk);
+    ring_busy = 1'b1;
+  endtask
+
+  task automatic ring_unlock();
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_put(logic first, logic [15:0] data);
+    int token = ring_next_token + 1;
+    ring_next_valid = 1'b1;
+    ring_next_beat = {first, data};
+    ring_next_token = token;
+    do @(posedge ring_clk); while (!(ring_in_valid && ring_in_ready && ring_token == token));
+    ring_next_valid = 1'b0;
+    ring_next_beat = 17'($urandom);
+  endtask
+
+  task automatic ring_get(output logic [16:0] beat);
+    int waited = 0;
+    while (ring_beats_out.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 400) fail("no ring beat came back within 400 ring cycles");
+    end
+    beat = ring_beats_out.pop_front();
+  endtask
+
+  task automatic ring_message(logic [15:0] header_in, logic [15:0] data_in,
+                              output logic [15:0] header_out, output logic [15:0] data_out);
+    logic [16:0] beat;
+    ring_put(1'b1, header_in);
+    ring_put(1'b0, data_in);
+    ring_get(beat);
+    if (!beat[16]) fail($sformatf("ring message %h %h came back with a data beat %h first", header_in, data_in, beat[15:0]));
+    header_out = beat[15:0];
+    ring_get(beat);
+    if (beat[16]) fail($sformatf("ring message %h %h came back with a second header %h", header_in, data_in, beat[15:0]));
+    data_out = beat[15:0];
+  endtask
+
+  task automatic ring_pass(logic [15:0] header_in, logic [15:0] data_in, logic [15:0] header_want, logic [15:0] data_want);
+    logic [15:0] header_out, data_out;
+    ring_message(header_in, data_in, header_out, data_out);
+    if (header_out != header_want || data_out != data_want)
+      fail($sformatf("ring message %h %h came back as %h %h, expected %h %h",
+                     header_in, data_in, header_out, data_out, header_want, data_want));
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] value);
+    ring_pass(header(1'b0, NODE, address), value, header(1'b0, NODE, address) | DONE, value);
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+    logic [15:0] header_out;
+    ring_message(header(1'b1, NODE, address), 16'($urandom), header_out, value);
+    if (header_out != (header(1'b1, NODE, address) | DONE))
+      fail($sformatf("read of 0x%h came back with header %h", address, header_out));
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [15:0] value, string what);
+    logic [15:0] got;
+    ring_read(address, got);
+    if (got != value) fail($sformatf("%s: register 0x%h reads %h, expected %h", what, address, got, value));
+  endtask
+
+  task automatic set_register(logic [7:0] address, logic [15:0] value);
+    ring_write(address, value);
+    if (address >= CONTROL && address <= WINDOW_START) shadow[address] = value;
+  endtask
+
+  task automatic apply_write(logic [7:0] address, logic [15:0] value);
+    ring_lock();
+    set_register(address, value);
+    writes_applied++;
+    ring_unlock();
+    wait_ns(300.0);
+  endtask
+
+  task automatic check_register(logic [7:0] address, logic [15:0] value);
+    wait_ns(1000.0);
+    ring_lock();
+    ring_expect(address, value, "case check");
+    ring_unlock();
+  endtask
+
+  // Status registers once the status crossing has settled; discards < 0 leaves DISCARD_COUNT out.
+  task automatic check_status(int discards);
+    wait_ns(1000.0);
+    ring_lock();
+    ring_expect(FRAME_COUNT, 16'(core_results), "FRAME_COUNT");
+    if (core_results > 0) ring_expect(LAST_FLAGS, last_flags, "LAST_FLAGS");
+    if (discards >= 0) ring_expect(DISCARD_COUNT, 16'(discards), "DISCARD_COUNT");
+    ring_unlock();
+  endtask
+
+  task automatic expect_defaults(string what);
+    ring_expect(IDENTITY, IDENTITY_VALUE, what);
+    ring_expect(CONTROL, 16'h0003, what);
+    ring_expect(NOISE_FACTOR, 16'h0640, what);
+    ring_expect(PEAK_FACTOR, 16'h1000, what);
+    ring_expect(WINDOW_START, 16'h0300, what);
+    ring_expect(BUTTERFLIES, BUTTERFLIES_VALUE, what);
+  endtask
+
+  task automatic restore_defaults();
+    set_register(CONTROL, 16'h0003);
+    set_register(NOISE_FACTOR, 16'h0640);
+    set_register(PEAK_FACTOR, 16'h1000);
+    set_register(WINDOW_START, 16'h0300);
+  endtask
+
+  // Tests
+  task automatic need_one_measurement();
+    if (ts_list.size() != 1 || case_results.size() != 3 || est_list.size() < 300)
+      fail($sformatf("+test=%s needs a case of one measurement", test_name));
+    foreach (est_list[p]) if (case_mem[est_list[p]][71:68] != ESTIMATE)
+      fail($sformatf("+test=%s needs a case without register records", test_name));
+  endtask
+
+  task automatic test_case();
+    result_mode = stall ? READY_RANDOM : READY_HIGH;
+    load_case();
+    run_case();
+    result_mode = READY_HIGH;
+    check_status(no_discards ? 0 : -1);
+  endtask
+
+  task automatic test_workload();
+    logic [15:0] butterflies;
+
+    load_case();
+    run_case();
+    if (results_done < 2) fail("the workload needs at least two measurements");
+    check_status(no_discards ? 0 : -1);
+    ring_lock();
+    ring_read(BUTTERFLIES, butterflies);
+    ring_unlock();
+    if (butterflies == 0) fail("BUTTERFLIES reads 0");
+    $display("FIGURE measurement_cycles %0d", worst_cycles);
+    $display("FIGURE butterflies %0d", butterflies);
+  endtask
+
+  task automatic test_result_stall();
+    load_case();
+    need_one_measurement();
+    result_mode = READY_TOGGLE;
+    run_case();
+    result_mode = READY_RANDOM;
+    stall = 1'b1;
+    run_case();
+    result_mode = READY_HIGH;
+    check_status(0);
+  endtask
+
+  task automatic release_core(real phase);
+    #(clk_period * phase);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+  endtask
+
+  // Both ports must open again soon after the reset window, taking the frame's first beat and its timestamp.
+  task automatic check_reopen(int firsts_before, int stamps_before);
+    int edges = 0;
+    wait (!core_resetting);
+    while ((est_firsts == firsts_before || ts_taken == stamps_before) && edges < 40) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (est_firsts == firsts_before) fail("est_ready did not return within 40 cycles of the core reset's release");
+    if (ts_taken == stamps_before) fail("ts_ready did not return within 40 cycles of the core reset's release");
+  endtask
+
+  task automatic test_core_reset();
+    logic [71:0] stamp;
+    int frame_size;
+    int firsts_before, stamps_before, matched_before;
+
+    load_case();
+    need_one_measurement();
+    stamp = case_mem[ts_list[0]];
+    frame_size = est_list.size();
+
+    // reset in mid-frame with est_valid, ts_valid and result_ready high across the fall
+    $display("core reset in mid-frame");
+    fork
+      drive_estimates(0, frame_size, 0);
+      drive_timestamps(est_firsts);
+    join_none
+    wait (est_beats >= 300 && ts_taken == 1 && ts_driving == 0);
+    fork
+      ts_send(stamp);
+    join_none
+    pulse_core_reset();
+    if (!est_valid || !ts_valid || !result_ready) fail("a core port was not held open across the reset");
+    est_abort = 1'b1;
+    wait (est_driving == 0);
+    est_abort = 1'b0;
+    expect_case_results();
+    fork
+      drive_estimates(0, frame_size, 0);
+    join_none
+    repeat (4) @(posedge clk);
+    firsts_before = est_firsts;
+    stamps_before = ts_taken;
+    release_core(0.45);
+    check_reopen(firsts_before, stamps_before);
+    wait (est_driving == 0 && ts_driving == 0);
+    wait_results(3);
+    check_status(0);
+
+    // reset in mid-measurement with the timestamp slot full
+    $display("core reset in mid-measurement");
+    matched_before = beats_matched;
+    expect_case_results();
+    fork
+      drive_estimates(0, frame_size, 0);
+      drive_timestamps(est_firsts);
+    join
+    repeat (3000) @(posedge clk);
+    if (beats_matched != matched_before) fail("the result came out before the core reset could cut the measurement");
+    pulse_core_reset();
+    expected_beats.delete();
+    repeat (5) @(posedge clk);
+    firsts_before = est_firsts;
+    stamps_before = ts_taken;
+    release_core(0.45);
+    // an access in the first cycle after the release
+    expect_case_results();
+    fork
+      drive_estimates(0, frame_size, 0);
+      ts_send(stamp);
+    join_none
+    check_reopen(firsts_before, stamps_before);
+    ring_lock();
+    ring_expect(FRAME_COUNT, 16'd1, "FRAME_COUNT kept across the core reset");
+    ring_expect(LAST_FLAGS, last_flags, "LAST_FLAGS kept across the core reset");
+    ring_unlock();
+    wait (est_driving == 0 && ts_driving == 0);
+    wait_results(matched_before + 3);
+    check_status(0);
+
+    // reset between result beats 1 and 2
+    $display("core reset between result beats");
+    matched_before = beats_matched;
+    expect_case_results();
+    result_mode = READY_UNTIL_LAST;
+    fork
+      drive_estimates(0, frame_size, 0);
+      drive_timestamps(est_firsts);
+    join
+    wait (result_mode == READY_LOW && result_valid);
+    repeat (3) @(posedge clk);
+    if (beats_matched != matched_before + 2 || !result_valid) fail("result beat 2 was not waiting on the port");
+    pulse_core_reset();
+    expected_beats.delete();
+    result_mode = READY_HIGH;
+    repeat (5) @(posedge clk);
+    firsts_before = est_firsts;
+    stamps_before = ts_taken;
+    release_core(0.45);
+    expect_case_results();
+    fork
+      drive_estimates(0, frame_size, 0);
+      ts_send(stamp);
+    join_none
+    check_reopen(firsts_before, stamps_before);
+    ring_lock();
+    ring_expect(FRAME_COUNT, 16'd1, "FRAME_COUNT after a cut result");
+    ring_unlock();
+    wait (est_driving == 0 && ts_driving == 0);
+    wait_results(matched_before + 5);
+    check_status(0);
+  endtask
+
+  bit case_running = 1'b0;
+  bit cut_beat_sent = 1'b0;
+
+  task automatic ring_reset_in_frame(bit cut_message);
+    int firsts = est_firsts;
+    int done_before;
+
+    wait ((writes_applied > 0 && est_firsts > firsts) || !case_running);
+    if (!case_running) fail("the case ended before a ring reset could be placed inside a measurement");
+    est_hold = 1'b1;
+    repeat (200) @(posedge clk);
+    ring_lock();
+    done_before = results_done;
+    if (cut_message) begin
+      $display("ring reset inside a message");
+      ring_put(1'b1, header(1'b0, NODE, CONTROL));
+      #(ring_period * 0.37);
+      ring_rst_n = 1'b0;
+      cut_beat_sent = 1'b0;
+      fork
+        begin
+          ring_put(1'b0, 16'h0000);
+          cut_beat_sent = 1'b1;
+        end
+      join_none
+    end else begin
+      $display("ring reset between messages");
+      @(posedge ring_clk);
+      #(ring_period * 0.37);
+      ring_rst_n = 1'b0;
+    end
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * 0.41);
+    ring_rst_n = 1'b1;
+    if (cut_message) wait (cut_beat_sent);
+
+    // the first message is offered in the first ring cycle after the release
+    expect_defaults("after a ring reset");
+    if (results_done == done_before) begin
+      ring_expect(FRAME_COUNT, 16'd0, "FRAME_COUNT after a ring reset");
+      ring_expect(LAST_FLAGS, 16'd0, "LAST_FLAGS after a ring reset");
+      ring_expect(DISCARD_COUNT, 16'd0, "DISCARD_COUNT after a ring reset");
+    end
+    if (results_done != done_before) $display("note: a result ended during the ring reset, status registers not compared");
+    for (int a = CONTROL; a <= WINDOW_START; a++) ring_write(8'(a), shadow[a]);
+    ring_unlock();
+    wait_ns(300.0);
+    est_hold = 1'b0;
+  endtask
+
+  task automatic test_ring_reset();
+    load_case();
+    case_running = 1'b1;
+    fork
+      begin
+        run_case();
+        case_running = 1'b0;
+      end
+      begin
+        ring_reset_in_frame(1'b1);
+        ring_reset_in_frame(1'b0);
+      end
+    join
+    check_status(no_discards ? 0 : -1);
+  endtask
+
+  // A stream of mixed messages against the register model, with ring_out_ready stalled.
+  task automatic ring_burst(int count);
+    logic [15:0] headers[$], datas[$], want_headers[$], want_datas[$];
+    logic [7:0]  readable [14] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07,
+                                   8'h08, 8'h09, 8'h0A, 8'h0B, 8'h41, 8'hFF};
+    logic [7:0]  address;
+    logic [5:0]  node;
+    logic [15:0] value;
+
+    for (int i = 0; i < count; i++) begin
+      case ($urandom_range(5))
+        0: begin
+          address = 8'($urandom_range(4, 1));
+          value = 16'($urandom) & field_mask(address);
+          headers.push_back(header(1'b0, NODE, address));
+          datas.push_back(value);
+          want_headers.push_back(header(1'b0, NODE, address) | DONE);
+          want_datas.push_back(value);
+          shadow[address] = value;
+        end
+        1, 2: begin
+          address = readable[$urandom_range(13)];
+          headers.push_back(header(1'b1, NODE, address));
+          datas.push_back(16'($urandom));
+          want_headers.push_back(header(1'b1, NODE, address) | DONE);
+          want_datas.push_back(register_value(address));
+        end
+        3: begin
+          node = 6'($urandom);
+          if (node == NODE) node = 6'h25;
+          value = 16'($urandom);
+          headers.push_back(header($urandom_range(1) == 1, node, 8'($urandom_range(4))));
+          datas.push_back(value);
+          want_headers.push_back(headers[$]);
+          want_datas.push_back(value);
+        end
+        4: begin
+          value = 16'($urandom);
+          headers.push_back(header($urandom_range(1) == 1, $urandom_range(1) == 1 ? NODE : 6'($urandom), 8'($urandom_range(4))) | DONE);
+          datas.push_back(value);
+          want_headers.push_back(headers[$]);
+          want_datas.push_back(value);
+        end
+        default: begin
+          address = readable[$urandom_range(13)];
+          if (address >= CONTROL && address <= WINDOW_START) address = FRAME_COUNT;
+          value = 16'($urandom);
+          headers.push_back(header(1'b0, NODE, address));
+          datas.push_back(value);
+          want_headers.push_back(header(1'b0, NODE, address) | DONE);
+          want_datas.push_back(value);
+        end
+      endcase
+    end
+
+    fork
+      for (int i = 0; i < count; i++) begin
+        ring_put(1'b1, headers[i]);
+        ring_put(1'b0, datas[i]);
+      end
+      for (int i = 0; i < count; i++) begin
+        logic [16:0] beat;
+        ring_get(beat);
+        if (beat != {1'b1, want_headers[i]})
+          fail($sformatf("burst message %0d: header %h came back as %h, expected %h", i, headers[i], beat, {1'b1, want_headers[i]}));
+        ring_get(beat);
+        if (beat != {1'b0, want_datas[i]})
+          fail($sformatf("burst message %0d (%h %h): data came back as %h, expected %h", i, headers[i], datas[i], beat, {1'b0, want_datas[i]}));
+      end
+      begin
+        repeat (20) @(posedge ring_clk);
+        ring_out_mode = READY_LOW;
+        repeat (60) @(posedge ring_clk);
+        ring_out_mode = READY_RANDOM;
+      end
+    join
+  endtask
+
+  task automatic test_registers();
+    logic [7:0]  unused [13] = '{8'h06, 8'h07, 8'h0B, 8'h0C, 8'h0F, 8'h10, 8'h11, 8'h15, 8'h21, 8'h41, 8'h81, 8'hC5, 8'hFF};
+    logic [5:0]  others [9] = '{6'h00, 6'h01, 6'h04, 6'h06, 6'h07, 6'h0D, 6'h15, 6'h25, 6'h3F};
+    logic [15:0] patterns [4] = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
+    logic [71:0] stamp, stray;
+    logic [1:0]  frame;
+    int          frame_size, first_base;
+
+    load_case();
+    need_one_measurement();
+    ring_lock();
+
+    // reset values
+    $display("register reset values");
+    for (int a = 0; a <= DISCARD_COUNT; a++) ring_expect(8'(a), register_value(8'(a)), "reset value");
+    foreach (unused[i]) ring_expect(unused[i], 16'h0000, "unused address");
+
+    // writes and read-back of every bit of the read-write fields
+    $display("register read and write");
+    for (int a = CONTROL; a <= WINDOW_START; a++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (field_mask(8'(a))[b]) begin
+          set_register(8'(a), 16'(1 << b));
+          ring_expect(8'(a), shadow[a], "walking one");
+        end
+      end
+      foreach (patterns[i]) begin
+        set_register(8'(a), patterns[i] & field_mask(8'(a)));
+        ring_expect(8'(a), shadow[a], "pattern");
+      end
+      for (int c = CONTROL; c <= WINDOW_START; c++) ring_expect(8'(c), shadow[c], "neighbour after writes");
+    end
+    restore_defaults();
+
+    // writes to read-only and unused addresses are ignored
+    $display("read-only and unused writes");
+    for (int a = 0; a <= DISCARD_COUNT; a++)
+      if (a < CONTROL || a > WINDOW_START) ring_write(8'(a), 16'hFFFF);
+    foreach (unused[i]) ring_write(unused[i], 16'h0000);
+    for (int a = 0; a <= DISCARD_COUNT; a++) ring_expect(8'(a), register_value(8'(a)), "after ignored writes");
+    foreach (unused[i]) ring_expect(unused[i], 16'h0000, "unused after a write");
+
+    // messages for other nodes and messages already served pass unchanged
+    $display("messages passed through");
+    foreach (others[i]) begin
+      ring_pass(header(1'b0, others[i], CONTROL), 16'h0000, header(1'b0, others[i], CONTROL), 16'h0000);
+      ring_pass(header(1'b1, others[i], IDENTITY), 16'hBEEF, header(1'b1, others[i], IDENTITY), 16'hBEEF);
+    end
+    ring_pass(header(1'b0, NODE, CONTROL) | DONE, 16'h0000, header(1'b0, NODE, CONTROL) | DONE, 16'h0000);
+    ring_pass(header(1'b1, NODE, IDENTITY) | DONE, 16'h1234, header(1'b1, NODE, IDENTITY) | DONE, 16'h1234);
+    ring_pass(header(1'b1, 6'h12, NOISE_FACTOR) | DONE, 16'h5555, header(1'b1, 6'h12, NOISE_FACTOR) | DONE, 16'h5555);
+    ring_expect(CONTROL, 16'h0003, "after messages for other nodes");
+
+    // broken messages are dropped inside the node
+    $display("broken messages");
+    ring_put(1'b0, 16'h0000);
+    ring_expect(IDENTITY, IDENTITY_VALUE, "after a lone data beat");
+    ring_put(1'b0, 16'h0001);
+    ring_put(1'b0, 16'h0002);
+    ring_expect(CONTROL, 16'h0003, "after two lone data beats");
+    ring_put(1'b1, header(1'b0, NODE, CONTROL));
+    ring_expect(CONTROL, 16'h0003, "after a header followed by a header");
+    ring_put(1'b1, header(1'b1, 6'h21, IDENTITY));
+    ring_put(1'b1, header(1'b1, NODE, IDENTITY));
+    set_register(CONTROL, 16'h0002);
+    ring_expect(CONTROL, 16'h0002, "write after a dropped header");
+    ring_write(NOISE_FACTOR, 16'h0640);
+    ring_put(1'b0, 16'h0000);
+    ring_expect(CONTROL, 16'h0002, "after a message with an extra data beat");
+
+    // a stream of messages with ring_out_ready stalls
+    $display("message stream with ring_out_ready stalls");
+    ring_out_mode = READY_RANDOM;
+    ring_burst(40);
+    ring_out_mode = READY_HIGH;
+    for (int a = 0; a <= DISCARD_COUNT; a++) ring_expect(8'(a), register_value(8'(a)), "after the stream");
+    restore_defaults();
+    ring_unlock();
+    wait_ns(300.0);
+
+    // a measurement with register writes during it, which must not reach it
+    $display("measurement with register writes");
+    stamp = case_mem[ts_list[0]];
+    frame = stamp[67:66];
+    frame_size = est_list.size();
+    first_base = est_firsts;
+    expect_case_results();
+    fork
+      drive_estimates(0, frame_size, 0);
+      drive_timestamps(first_base);
+      begin
+        while (est_firsts == first_base) @(posedge clk);
+        repeat (50) @(posedge clk);
+        ring_lock();
+        set_register(CONTROL, 16'h0000);
+        set_register(NOISE_FACTOR, 16'h0010);
+        set_register(PEAK_FACTOR, 16'hFFFF);
+        set_register(WINDOW_START, 16'h0123);
+        ring_unlock();
+      end
+    join
+    wait_results(3);
+    ring_lock();
+    restore_defaults();
+    ring_unlock();
+    wait_ns(300.0);
+    check_status(0);
+
+    // stray beats, a dropped frame and two stale timestamps: six discards
+    $display("measurement with discards");
+    expect_case_results();
+    first_base = est_firsts;
+    fork
+      begin
+        ts_send({TIMESTAMP, frame + 2'd2, 2'b00, 16'd0, 48'h0000_1234_5678});
+        ts_send({TIMESTAMP, frame + 2'd3, 2'b00, 16'd0, 48'h0000_9ABC_DEF0});
+        while (est_firsts < first_base + 2) @(posedge clk);
+        ts_send(stamp);
+      end
+      begin
+        bit taken;
+        for (int i = 0; i < 3; i++) begin
+          stray = {ESTIMATE, frame, i == 1, 1'b0, $urandom, $urandom};
+          est_send(stray, taken);
+        end
+        drive_estimates(0, 5, 0);
+        drive_estimates(0, frame_size, 0);
+      end
+    join
+    wait_results(6);
+    check_status(6);
+  endtask
+
+  // Main
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%d", stall));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+
+    // resets, the ring first
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * 0.37);
+    ring_rst_n = 1'b1;
+    repeat (5) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    wait (!core_resetting && !ring_resetting);
+    armed = 1'b1;
+    ring_armed = 1'b1;
+    last_activity = cycle;
+    wait_ns(300.0);
+
+    case (test_name)
+      "workload": test_workload();
+      "paths", "framing", "config": test_case();
+      "result_stall": test_result_stall();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      default: fail($sformatf("unknown +test=%s", test_name));
+    endcase
+
+    // nothing more may come out
+    result_mode = READY_HIGH;
+    repeat (500) @(posedge clk);
+    if (expected_beats.size() != 0) fail($sformatf("%0d result beats never came", expected_beats.size()));
+    if (est_driving != 0 || ts_driving != 0) fail("a stream driver did not finish");
+    if (ring_beats_out.size() != 0) fail("ring beats came back that no message asked for");
+    $display("%0d result beats matched, %0d results", beats_matched, results_done);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
