@@ -49,7 +49,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - estimate beat accepted, driven by a register
+     - estimate beat accepted, from a register gated by the port-close register
    * - ``est_data``
      - in
      - 64
@@ -79,7 +79,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - timestamp accepted, driven by a register
+     - timestamp accepted, from a register gated by the port-close register
    * - ``ts_data``
      - in
      - 48
@@ -119,7 +119,7 @@ Ports
      - out
      - 1
      - ``ring_clk``
-     - ring beat accepted, driven by a register
+     - ring beat accepted, from a register gated by the port-close register
    * - ``ring_in_data``
      - in
      - 16

@@ -132,10 +132,11 @@ signed position ``τ`` for ``τ < 1024``, else ``τ - 2048``. With ``w`` =
    ``τ = (w + 512 + j) mod 2048`` for ``j`` = 0 to 1,535. The crossing is the
    first tap of that order with ``P > T``. If there is none, the chain has no
    path.
-4. The first path is at the first tap ``m`` at or after the crossing, within
-   the next 7 taps of the search order, with ``P[m] >= P[m+1]``, where
-   ``m + 1`` is taken modulo 2,048. If none of those 8 taps qualifies,
-   ``m`` is the crossing plus 7.
+4. The first path is at the first tap ``m`` of the crossing and the 7 taps
+   after it (counted modulo 2,048, so near the end of the search order they
+   may lie in the window) with ``P[m] >= P[m+1]``, where ``m + 1`` is taken
+   modulo 2,048. If none of those 8 taps qualifies, ``m`` is the crossing
+   plus 7.
 5. With ``y1 = P[m-1]``, ``y2 = P[m]``, ``y3 = P[m+1]`` (indices modulo
    2,048), ``num = 32 (y3 - y1)`` and ``den = 2 y2 - y1 - y3``, the fraction
    is ``f = 0`` if ``den <= 0``, else

@@ -1,8 +1,8 @@
-// Parabolic refinement of the first peak in 1/64 tap. With the powers before,
+// Parabolic refinement of the first peak in 1/64 tap. From the powers before,
 // at and after the peak we form den = 2 centre - before - after and the
-// rounded quotient (64 |after - before| + den) / (2 den), one bit a cycle by
-// restoring division. The first bit has weight 32, so when it is set the
-// quotient saturates at 32 and we stop there.
+// quotient (64 |after - before| + den) / (2 den) by restoring division, one
+// bit every two cycles. The first bit has weight 32, so when it is set the
+// fraction saturates at 32 and we stop there. A den of zero or less gives 0.
 module parabolic_interpolator (
   input  logic        clk,
   input  logic        rst,

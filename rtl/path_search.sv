@@ -314,6 +314,9 @@ module path_search (
   logic [31:0] peak_centre;
   logic [31:0] peak_after;
   logic [10:0] peak_tap;
+  logic        peak_here;
+
+  assign peak_here = !peak_taken && sample_count >= 4'd2 && (sample_centre >= sample || sample_count == 4'd9);
 
   always_ff @(posedge clk) begin
     sample <= power[{tag_tap[POWER_STAGE][9], tag_tap[POWER_STAGE][10]}];
@@ -325,7 +328,7 @@ module path_search (
       peak_taken <= 1'b0;
     end else if (refine_phase && tag_valid[PICK_STAGE]) begin
       sample_count <= sample_count + 4'd1;
-      if (!peak_taken && sample_count >= 4'd2 && (sample_centre >= sample || sample_count == 4'd9)) begin
+      if (peak_here) begin
         peak_taken <= 1'b1;
       end
     end
@@ -335,7 +338,7 @@ module path_search (
     if (refine_phase && tag_valid[PICK_STAGE]) begin
       sample_before <= sample_centre;
       sample_centre <= sample;
-      if (!peak_taken && sample_count >= 4'd2 && (sample_centre >= sample || sample_count == 4'd9)) begin
+      if (peak_here) begin
         peak_offset <= 3'(sample_count - 4'd2);
         peak_before <= sample_before;
         peak_centre <= sample_centre;
@@ -360,6 +363,13 @@ module path_search (
     .done         (interpolate_done),
     .fraction     (fraction)
   );
+
+  // A start while a search runs would be lost
+  always_ff @(posedge clk) begin
+    if (!rst && start) begin
+      assert (state == IDLE);
+    end
+  end
 
   // Sequence
   always_ff @(posedge clk) begin

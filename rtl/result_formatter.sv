@@ -78,7 +78,8 @@ module result_formatter (
 
   // Arrivals in picoseconds
   // The inputs hold still from start to done, so these registers need no
-  // enable. (s + 64) >> 7 is (s >> 7) + s[6], which folds into one add.
+  // enable. (s + 64) >> 7 is (s >> 7) + s[6], which folds into one add, and
+  // the factor 3125 is taken as 25 and then 125, one shift-add stage each.
   logic [17:0] position [2];
   logic [24:0] slope [2];
   logic [1:0]  found;
@@ -177,6 +178,13 @@ module result_formatter (
     end
     if (beat_taken && result_last) begin
       last_flags <= flags[0];
+    end
+  end
+
+  // A start while a result is being formed would be lost
+  always_ff @(posedge clk) begin
+    if (!rst && start) begin
+      assert (state == IDLE);
     end
   end
 

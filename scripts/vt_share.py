@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Vt shares of the logic cells in a mapped ASAP7 netlist, against the specification's mix.
+
+Taps, fill and decap cells are not counted, nor macros. Exits 1 when the mix
+is missed or the netlist can't be read.
+"""
+
+import argparse
+import re
+import sys
+
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)", re.IGNORECASE)
+INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]\.]*)\s*\(")
+CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
+def count(path):
+    counts = {name: 0 for name in FLAVOURS.values()}
+    others = 0
+    with open(path) as handle:
+        for line in handle:
+            match = INSTANCE.match(line)
+            if not match:
+                continue
+            master = match.group(1)
+            if master in ("module", "input", "output", "wire", "inout", "assign"):
+                continue
+            flavour = CELL.search(master)
+            if flavour is None:
+                others += 1
+                continue
+            if NOT_LOGIC.match(master):
+                continue
+            counts[FLAVOURS[flavour.group(1)]] += 1
+    return counts, others
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--max-slvt", type=float, default=25.0)
+    parser.add_argument("--min-rvt", type=float, default=35.0)
+    arguments = parser.parse_args()
+
+    try:
+        counts, others = count(arguments.netlist)
+    except OSError as error:
+        print("vt_share: FAIL, %s" % error)
+        return 1
+    total = sum(counts.values())
+    if total == 0:
+        print("vt_share: FAIL, no ASAP7 logic cell found in %s" % arguments.netlist)
+        return 1
+
+    shares = {name: 100.0 * value / total for name, value in counts.items()}
+    for name in ("RVT", "LVT", "SLVT"):
+        print("%-5s %7d cells %6.2f%%" % (name, counts[name], shares[name]))
+    print("logic cells %d, other instances (macros) %d" % (total, others))
+
+    misses = []
+    if shares["SLVT"] > arguments.max_slvt:
+        misses.append("SLVT %.2f%% over %.0f%%" % (shares["SLVT"], arguments.max_slvt))
+    if shares["RVT"] < arguments.min_rvt:
+        misses.append("RVT %.2f%% under %.0f%%" % (shares["RVT"], arguments.min_rvt))
+    if misses:
+        print("vt_share: FAIL, " + ", ".join(misses))
+        return 1
+    print("vt_share: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
