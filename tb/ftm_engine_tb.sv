@@ -256,6 +256,9 @@ module ftm_engine_tb;
   bit          core_resetting = 1'b1;
   int          core_edges = -2;
   int          core_released = 0;
+  real         core_up_time = 0.0;
+  real         ring_up_time = -1.0;
+  bit          config_pending = 1'b0;
 
   bit          in_frame = 1'b0;
   bit          est_blocked = 1'b0;
@@ -292,18 +295,31 @@ module ftm_engine_tb;
       core_edges = 0;
       core_released = 0;
     end
+    // Edges count from the reset input: closed from the third after the fall to the sixth after the rise.
     if (core_resetting) begin
       core_edges++;
       if (rst_n) core_released++;
-      if (core_edges >= 2 && (est_ready || ts_ready || result_valid))
+      if (core_released == 4) core_up_time = $realtime;
+      if (core_edges >= 3 && (est_ready || ts_ready || result_valid))
         fail($sformatf("core port open in reset: est_ready %b ts_ready %b result_valid %b, edge %0d after rst_n fell, %0d after release",
                        est_ready, ts_ready, result_valid, core_edges, core_released));
+    end
+
+    // first configuration copy
+    if (config_pending) begin
+      if (est_ready) begin
+        config_pending = 1'b0;
+      end else if (ring_up_time >= 0.0 &&
+                   $realtime > (core_up_time > ring_up_time ? core_up_time : ring_up_time) + 200.0 + clk_period) begin
+        fail($sformatf("est_ready still low more than 200 ns after both domains left reset (core at %0.3f ns, ring at %0.3f ns)",
+                       core_up_time, ring_up_time));
+      end
     end
 
     // estimate port
     if (est_blocked && est_ready)
       fail("est_ready high after an accepted est_last before the last beat of its result was taken");
-    if (armed && !core_resetting && !est_blocked && est_grace == 0 && !est_ready)
+    if (armed && !core_resetting && !config_pending && !est_blocked && est_grace == 0 && !est_ready)
       fail("est_ready low while the engine waits for a frame or is inside one");
     if (est_valid && est_ready) begin
       last_activity = cycle;
@@ -342,9 +358,9 @@ module ftm_engine_tb;
       est_blocked = 1'b0;
       result_index = 0;
       core_results = 0;
-      if (core_released >= 3) begin
+      if (core_released >= 6) begin
         core_resetting = 1'b0;
-        est_grace = 32;
+        config_pending = 1'b1;
       end
     end
     if (est_grace > 0) est_grace--;
@@ -408,7 +424,10 @@ module ftm_engine_tb;
   bit          ring_prev_ready = 1'b0;
   logic [16:0] ring_prev_beat = '0;
 
-  always @(negedge ring_rst_n) ring_fell = 1'b1;
+  always @(negedge ring_rst_n) begin
+    ring_fell = 1'b1;
+    ring_up_time = -1.0;
+  end
   always @(posedge ring_clk) ring_monitor();
 
   task automatic ring_monitor();
@@ -422,7 +441,8 @@ module ftm_engine_tb;
     if (ring_resetting) begin
       ring_edges++;
       if (ring_rst_n) ring_released++;
-      if (ring_edges >= 2 && (ring_in_ready || ring_out_valid))
+      if (ring_released == 4) ring_up_time = $realtime;
+      if (ring_edges >= 3 && (ring_in_ready || ring_out_valid))
         fail($sformatf("ring port open in reset: ring_in_ready %b ring_out_valid %b, edge %0d after ring_rst_n fell, %0d after release",
                        ring_in_ready, ring_out_valid, ring_edges, ring_released));
     end
@@ -441,7 +461,7 @@ module ftm_engine_tb;
     ring_prev_ready = ring_out_ready;
     ring_prev_beat = {ring_out_first, ring_out_data};
 
-    if (ring_resetting && ring_released >= 3) ring_resetting = 1'b0;
+    if (ring_resetting && ring_released >= 6) ring_resetting = 1'b0;
 
     case (ring_out_mode)
       READY_HIGH: ring_out_ready_next = ring_armed;
@@ -737,16 +757,17 @@ module ftm_engine_tb;
     rst_n = 1'b0;
   endtask
 
-  // Both ports must open again soon after the reset window, taking the frame's first beat and its timestamp.
+  // Both ports must open again after the reset window and take the frame's first beat and its timestamp.
+  // The monitor holds est_ready to the configuration bound; the timestamp slot is empty once the port opens.
   task automatic check_reopen(int firsts_before, int stamps_before);
     int edges = 0;
     wait (!core_resetting);
-    while ((est_firsts == firsts_before || ts_taken == stamps_before) && edges < 40) begin
+    while ((est_firsts == firsts_before || ts_taken == stamps_before) && edges < 400) begin
       @(posedge clk);
       edges++;
+      if (ts_taken == stamps_before && edges >= 40) fail("ts_ready did not return within 40 cycles of the core port's opening");
     end
-    if (est_firsts == firsts_before) fail("est_ready did not return within 40 cycles of the core reset's release");
-    if (ts_taken == stamps_before) fail("ts_ready did not return within 40 cycles of the core reset's release");
+    if (est_firsts == firsts_before) fail("est_ready did not return within 400 cycles of the core port's opening");
   endtask
 
   task automatic test_core_reset();
@@ -830,10 +851,13 @@ module ftm_engine_tb;
     wait (result_mode == READY_LOW && result_valid);
     repeat (3) @(posedge clk);
     if (beats_matched != matched_before + 2 || !result_valid) fail("result beat 2 was not waiting on the port");
+    // We hold result_ready low until the port has closed, since beat 2 could still be taken at the
+    // first two edges after the fall and the result would then not be cut.
     pulse_core_reset();
     expected_beats.delete();
+    repeat (3) @(posedge clk);
     result_mode = READY_HIGH;
-    repeat (5) @(posedge clk);
+    repeat (2) @(posedge clk);
     firsts_before = est_firsts;
     stamps_before = ts_taken;
     release_core(0.45);
@@ -886,6 +910,14 @@ module ftm_engine_tb;
     #(ring_period * 0.41);
     ring_rst_n = 1'b1;
     if (cut_message) wait (cut_beat_sent);
+
+    // The port closes only after the second edge, so the start of the cut message may have left.
+    if (cut_message) begin
+      logic [16:0] cut [2] = '{{1'b1, header(1'b0, NODE, CONTROL) | DONE}, 17'h00000};
+      for (int i = 0; i < 2 && ring_beats_out.size() > 0; i++)
+        if (ring_beats_out.pop_front() != cut[i]) fail("a beat other than the cut message's left the node across the ring reset");
+    end
+    if (ring_beats_out.size() != 0) fail("ring beats left the node across the reset that no message asked for");
 
     // the first message is offered in the first ring cycle after the release
     expect_defaults("after a ring reset");
