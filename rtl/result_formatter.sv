@@ -171,10 +171,18 @@ module result_formatter (
     end
   end
 
+  // result_last is reset because it marks frames for the MAC even while result_valid is low
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_last <= 1'b0;
+    end else if (beat_load && beat_pending) begin
+      result_last <= beat_index == 2'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (beat_load && beat_pending) begin
       result_data <= {flags[beat_index], times[beat_index]};
-      result_last <= beat_index == 2'd2;
     end
     if (beat_taken && result_last) begin
       last_flags <= flags[0];

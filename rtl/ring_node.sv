@@ -139,6 +139,14 @@ module ring_node #(
   always_ff @(posedge ring_clk) begin
     if (pop) begin
       out_data <= {head_data[15], head_done, head_data[13:0]};
+    end
+  end
+
+  // The header marker is reset so that it is never unknown at the port
+  always_ff @(posedge ring_clk) begin
+    if (rst) begin
+      out_first <= 1'b0;
+    end else if (pop) begin
       out_first <= head_first;
     end
   end
