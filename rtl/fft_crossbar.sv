@@ -1,8 +1,8 @@
 // Operand and result routing between a word pair and the butterflies. The two
-// words read for a pair are held in word order, and in each of the pair's
-// groups every butterfly takes its two operand lanes from them. Results go
-// back to the same lanes of two write words, held in bank order, which drive
-// the SRAM write data.
+// words read for a pair are registered in word order, and in each of the
+// pair's groups every butterfly takes its two operand lanes from them through
+// a lane multiplexer. Results go back to the same lanes of two registered
+// write words, held in bank order, which drive the SRAM write data.
 module fft_crossbar #(
   parameter int BUTTERFLIES = 2
 ) (
@@ -64,11 +64,8 @@ module fft_crossbar #(
     assign select_slot = 2'(select_group * BUTTERFLIES + unit);
     assign a_position = position(select_slot, 1'b0, span_two, span_one);
     assign b_position = position(select_slot, 1'b1, span_two, span_one);
-
-    always_ff @(posedge clk) begin
-      operand_a[unit] <= words[a_position[2]][a_position[1:0]];
-      operand_b[unit] <= words[b_position[2]][b_position[1:0]];
-    end
+    assign operand_a[unit] = words[a_position[2]][a_position[1:0]];
+    assign operand_b[unit] = words[b_position[2]][b_position[1:0]];
 
     // result lanes
     assign place_slot = 2'(place_group * BUTTERFLIES + unit);

@@ -43,8 +43,11 @@ module fft_sequencer #(
   localparam int LAST_GROUP = GROUPS - 1;
 
   // Token stages, counted from the cycle the read request is presented. The
-  // read data arrives three cycles later, the operands are selected a cycle
-  // after that, and the butterflies take five more cycles to the results.
+  // read data arrives three cycles later and is selected into the butterflies
+  // a cycle after that, which return the results five cycles later. The
+  // twiddle tables take three cycles and the butterflies want the twiddle one
+  // cycle after the operands.
+  localparam int EXPONENT_STAGE = 2;
   localparam int CAPTURE_STAGE = 3;
   localparam int SELECT_STAGE = 4;
   localparam int PLACE_STAGE = 9;
@@ -91,7 +94,7 @@ module fft_sequencer #(
   logic [PLACE_STAGE:0]      token_valid;
   logic [PLACE_STAGE:0][1:0] token_group;
   logic [PLACE_STAGE:0]      token_swap;
-  logic [CAPTURE_STAGE:0][7:0] token_pair;
+  logic [EXPONENT_STAGE:0][7:0] token_pair;
 
   logic [127:0]                 bank0_write_data;
   logic [127:0]                 bank1_write_data;
@@ -175,7 +178,7 @@ module fft_sequencer #(
   always_ff @(posedge clk) begin
     token_group <= {token_group[PLACE_STAGE-1:0], group};
     token_swap <= {token_swap[PLACE_STAGE-1:0], read_swap};
-    token_pair <= {token_pair[CAPTURE_STAGE-1:0], read_pair};
+    token_pair <= {token_pair[EXPONENT_STAGE-1:0], read_pair};
   end
 
   // SRAM requests, reads from set A in even stages
@@ -238,21 +241,16 @@ module fft_sequencer #(
 
   for (genvar unit = 0; unit < BUTTERFLIES; unit++) begin : units
     logic [9:0]         exponent_base;
-    logic [10:0]        exponent;
     logic signed [16:0] w_real;
     logic signed [16:0] w_imag;
 
     // Twiddle exponent ((4 pair + slot) << stage) mod 1024, which also holds
     // for the spans 2 and 1 whose operands share a word
-    assign exponent_base = {token_pair[CAPTURE_STAGE], 2'(token_group[CAPTURE_STAGE] * BUTTERFLIES + unit)};
-
-    always_ff @(posedge clk) begin
-      exponent <= {1'b0, exponent_base << stage};
-    end
+    assign exponent_base = {token_pair[EXPONENT_STAGE], 2'(token_group[EXPONENT_STAGE] * BUTTERFLIES + unit)};
 
     twiddle_table u_twiddle (
       .clk      (clk),
-      .exponent (exponent),
+      .exponent ({1'b0, exponent_base << stage}),
       .w_real   (w_real),
       .w_imag   (w_imag)
     );
