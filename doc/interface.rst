@@ -362,8 +362,8 @@ Registers
    * - 0x05
      - ``BUTTERFLIES``
      - RO
-     - 2
-     - radix-2 butterflies a cycle, the ``BUTTERFLIES`` parameter
+     - 1
+     - radix-2 butterflies a cycle, the ``BUTTERFLIES`` parameter (1 as built)
    * - 0x08
      - ``FRAME_COUNT``
      - RO

@@ -202,9 +202,22 @@ def paths():
     ]
     run_frames(case, frames)
 
+    # Weak paths, where single bits of the tap power move the fraction
+    run_frames(case, [
+        (2, frame_pair([(1.0, 7.37, 0.3)], [(1.0, 7.87, 1.0)], amplitude=40, noise=2.0, seed=21), 13_000_000),
+        (3, frame_pair([(1.0, -3.61, 0.3)], [(1.0, -3.11, 1.0)], amplitude=25, noise=1.0, seed=21), 14_000_000),
+    ])
+
     # Crossing on the first tap of the search range
     case.write_register(REGISTER_WINDOW_START, 1536)
     run_frames(case, [(1, frame_pair([(1.0, 16, 0.0)], [(1.0, 16.4, 0.0)]), 12_000_000)])
+
+    # Search starting just past the peak: a clamped and a negative fraction
+    close_pair = frame_pair([(1.0, 5, 0.0), (0.9, 5.7, 2.0)], [(1.0, 9, 0.0), (0.8, 12.5, 1.0)])
+    case.write_register(REGISTER_WINDOW_START, 1537)
+    run_frames(case, [(0, close_pair, 15_000_000)])
+    case.write_register(REGISTER_WINDOW_START, 1538)
+    run_frames(case, [(1, close_pair, 16_000_000)])
     case.write_register(REGISTER_WINDOW_START, 0x0300)
     return case
 

@@ -1,5 +1,5 @@
 module ftm_engine #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -17,7 +17,7 @@ module ftm_engine_tb;
   localparam logic [5:0]  NODE = 6'h05;
   localparam logic [15:0] DONE = 16'h4000;
   localparam logic [15:0] IDENTITY_VALUE = 16'h5746;
-  localparam logic [15:0] BUTTERFLIES_VALUE = 16'd2;
+  localparam logic [15:0] BUTTERFLIES_VALUE = 16'd1;
 
   // Record types of a case file
   localparam logic [3:0] ESTIMATE  = 4'd1;
