@@ -62,9 +62,9 @@
     "plusargs": [
       "+test=workload +case=tests/cases/workload.hex",
       "+test=paths +case=tests/cases/paths.hex",
-      "+test=framing +case=tests/cases/framing.hex +stall=1 +seed=3",
+      "+test=framing +case=tests/cases/framing.hex +stall=1 +seed=3 +timestamps=early",
       "+test=config +case=tests/cases/config.hex +stall=1 +seed=4",
-      "+test=result_stall +case=tests/cases/short.hex +seed=5",
+      "+test=result_stall +case=tests/cases/short.hex +seed=5 +timestamps=early",
       "+test=core_reset +case=tests/cases/short.hex +seed=6",
       "+test=ring_reset +case=tests/cases/config.hex +seed=7",
       "+test=registers +case=tests/cases/short.hex +seed=8"

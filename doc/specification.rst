@@ -279,4 +279,9 @@ Schedule
      - about 18,100
 
 The limit is ``12,700 + 22,600 / BUTTERFLIES`` cycles from the first accepted
-estimate beat to the last result beat, which is 24,000 at two butterflies.
+estimate beat to the last result beat, which is 24,000 at two butterflies and
+35,300 at one. The block is built with one butterfly, which is the count that
+comes nearest the planned 50,000 cells (see the trial synthesis record in
+``runs/``). The transform then takes 11 x (1,024 + 12) cycles a chain, and the
+testbench's workload measures 29,203 cycles a measurement, 6,097 inside the
+limit. At two butterflies the same workload took 17,939 cycles.

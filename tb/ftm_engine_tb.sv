@@ -34,6 +34,8 @@ module ftm_engine_tb;
   string  case_path = "";
   int     seed = 1;
   bit     stall = 1'b0;
+  string  stamp_mode = "follow";
+  bit     early_stamps = 1'b0;
   real    clk_period = 1.0;
   real    ring_period = 10.0;
   longint max_cycles = 3_000_000;
@@ -267,6 +269,7 @@ module ftm_engine_tb;
   int          est_firsts = 0;
   longint      frame_start = 0;
   int          ts_taken = 0;
+  int          stamps_in_result = 0;
 
   logic [64:0] expected_beats[$];
   ready_mode_t result_mode = READY_HIGH;
@@ -339,6 +342,7 @@ module ftm_engine_tb;
     if (ts_valid && ts_ready) begin
       last_activity = cycle;
       ts_taken++;
+      if (est_blocked) stamps_in_result++;
     end
 
     // result port
@@ -543,12 +547,31 @@ module ftm_engine_tb;
     ts_driving--;
   endtask
 
-  // Timestamp k goes shortly after the k-th first beat of the case has been accepted.
-  task automatic drive_timestamps(int first_base);
+  // Timestamp k goes shortly after the k-th first beat of the case has been accepted. With
+  // +timestamps=early it is offered as soon as the one before it has been taken, so it waits in the
+  // port and enters the slot while the result that emptied the slot is still being sent.
+  task automatic drive_timestamps(int first_base, logic [47:0] shift = '0);
     for (int k = 0; k < ts_list.size(); k++) begin
-      while (est_firsts < first_base + k + 1) @(posedge clk);
-      repeat (stall ? $urandom_range(40) : 4) @(posedge clk);
-      ts_send(case_mem[ts_list[k]]);
+      if (!early_stamps) begin
+        while (est_firsts < first_base + k + 1) @(posedge clk);
+        repeat (stall ? $urandom_range(40) : 4) @(posedge clk);
+      end
+      ts_send(shifted_stamp(case_mem[ts_list[k]], shift));
+    end
+  endtask
+
+  function automatic logic [71:0] shifted_stamp(logic [71:0] record, logic [47:0] shift);
+    record[47:0] = record[47:0] + shift;
+    return record;
+  endfunction
+
+  // A later timestamp moves every time by the same amount, except where the timestamp was missing.
+  task automatic expect_shifted_results(logic [47:0] shift);
+    logic [64:0] beat;
+    foreach (case_results[i]) begin
+      beat = case_results[i];
+      if (!beat[55]) beat[47:0] = beat[47:0] + shift;
+      expected_beats.push_back(beat);
     end
   endtask
 
@@ -734,6 +757,47 @@ module ftm_engine_tb;
     $display("FIGURE butterflies %0d", butterflies);
   endtask
 
+  // The case's frame twice without a gap, the second time with a shifted timestamp
+  task automatic back_to_back(logic [47:0] shift);
+    int matched_before = beats_matched;
+    int first_base = est_firsts;
+    int overlaps_before = stamps_in_result;
+
+    expect_case_results();
+    expect_shifted_results(shift);
+    fork
+      begin
+        drive_estimates(0, est_list.size(), 0);
+        drive_estimates(0, est_list.size(), 0);
+      end
+      begin
+        drive_timestamps(first_base);
+        drive_timestamps(first_base + 1, shift);
+      end
+    join
+    wait_results(matched_before + 6);
+    if (early_stamps && stamps_in_result == overlaps_before)
+      fail("the second timestamp was not taken while the first result was being sent");
+  endtask
+
+  // The timestamp comes after the limit of a whole measurement, so the result must wait for it.
+  task automatic late_timestamp(logic [47:0] shift);
+    int matched_before = beats_matched;
+    int first_base = est_firsts;
+
+    expect_shifted_results(shift);
+    fork
+      drive_estimates(0, est_list.size(), 0);
+      begin
+        while (est_firsts == first_base) @(posedge clk);
+        repeat (36_000) @(posedge clk);
+        if (beats_matched != matched_before) fail("a result beat came out before its frame's timestamp was offered");
+        ts_send(shifted_stamp(case_mem[ts_list[0]], shift));
+      end
+    join
+    wait_results(matched_before + 3);
+  endtask
+
   task automatic test_result_stall();
     load_case();
     need_one_measurement();
@@ -742,6 +806,12 @@ module ftm_engine_tb;
     result_mode = READY_RANDOM;
     stall = 1'b1;
     run_case();
+
+    $display("two frames back to back");
+    back_to_back(48'hF0F0_0F0F_5A5A);
+
+    $display("timestamp long after its frame");
+    late_timestamp(48'h0C0C_3030_A5A5);
     result_mode = READY_HIGH;
     check_status(0);
   endtask
@@ -1166,9 +1236,12 @@ module ftm_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall));
+    void'($value$plusargs("timestamps=%s", stamp_mode));
+    if (stamp_mode != "follow" && stamp_mode != "early") fail($sformatf("unknown +timestamps=%s", stamp_mode));
+    early_stamps = stamp_mode == "early";
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($urandom(seed));
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    $display("test %s, seed %0d, timestamps %s, clk period %0.3f ns", test_name, seed, stamp_mode, clk_period);
 
     // resets, the ring first
     repeat (4) @(posedge ring_clk);
