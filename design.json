@@ -79,7 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/ftm_engine_func.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
