@@ -1,0 +1,165 @@
+# Weathervane-FTM physical design, driving OpenROAD-flow-scripts stage by stage
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+DESIGN_JSON ?= design.json
+BUILD       ?= build/ftm_engine
+
+ROOT    := $(abspath .)
+OUT     := $(abspath $(BUILD))
+WORK    := $(OUT)/orfs
+RESULTS := $(WORK)/results/asap7/ftm_engine/base
+LOGS    := $(WORK)/logs/asap7/ftm_engine/base
+
+# sources
+# The RTL list is design.json's "files". Point DESIGN_JSON elsewhere to run another netlist.
+RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_ABS   := $(abspath $(RTL_FILES))
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
+  FTM_RTL_FILES="$(RTL_ABS)" DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=8
+
+OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+COMMON_INPUTS = flow/config.mk flow/flow.sdc constraints/func.sdc
+
+# Hash stamps. A stage reruns when the content of its inputs changes, never on their dates alone.
+# $(1) is the list of input files, $(2) any settings that count too.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: all synth floorplan global-place place cts route final check early ci-flow clean FORCE
+all: place
+
+# synthesis
+synth: $(OUT)/synth.v
+
+$(OUT)/.synth.stamp: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) is missing or has no files"; exit 1; }
+	$(call stamp,$(COMMON_INPUTS) flow/synth.mk $(RTL_FILES),$(DONT_USE))
+
+$(OUT)/synth.v: $(OUT)/.synth.stamp
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_synth.odb $(OUT)/synth.odb
+	cp $(RESULTS)/1_synth.sdc $(OUT)/synth.sdc
+	cp $(RESULTS)/1_2_yosys.v $@
+
+# floorplan: scan swap, core size, macros, taps, grid
+floorplan: $(OUT)/floorplan.odb
+
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan_pre.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_check.tcl
+
+$(OUT)/.floorplan.stamp: $(OUT)/synth.v FORCE
+	$(call stamp,$(COMMON_INPUTS) $(FLOORPLAN_INPUTS) $(OUT)/synth.odb,$(DONT_USE))
+
+$(OUT)/floorplan.odb: $(OUT)/.floorplan.stamp
+	mkdir -p $(RESULTS)
+	cp $(OUT)/synth.odb $(RESULTS)/1_synth.odb
+	cp $(OUT)/synth.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.sdc $(OUT)/floorplan.sdc
+	cp $(RESULTS)/2_floorplan.odb $@
+
+# global placement, scan stitch, pins
+global-place: $(OUT)/global_place.odb
+
+GLOBAL_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/global_place_post.tcl
+
+$(OUT)/.global_place.stamp: $(OUT)/floorplan.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) $(GLOBAL_PLACE_INPUTS) $(OUT)/floorplan.odb,$(DONT_USE))
+
+$(OUT)/global_place.odb: $(OUT)/.global_place.stamp
+	cp $(OUT)/floorplan.odb $(RESULTS)/2_floorplan.odb
+	cp $(OUT)/floorplan.sdc $(RESULTS)/2_floorplan.sdc
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+
+# repair and detailed placement
+place: $(OUT)/place.odb
+
+$(OUT)/.place.stamp: $(OUT)/global_place.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) flow/place.mk flow/place_repair.tcl $(OUT)/global_place.odb,$(DONT_USE))
+
+$(OUT)/place.odb: $(OUT)/.place.stamp
+	cp $(OUT)/global_place.odb $(RESULTS)/3_3_place_gp.odb
+	cp $(OUT)/floorplan.sdc $(RESULTS)/2_floorplan.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.sdc $(OUT)/place.sdc
+	cp $(RESULTS)/3_place.odb $@
+
+# clock tree
+cts: $(OUT)/cts.odb
+
+$(OUT)/.cts.stamp: $(OUT)/place.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(OUT)/place.odb,$(DONT_USE))
+
+$(OUT)/cts.odb: $(OUT)/.cts.stamp
+	cp $(OUT)/place.odb $(RESULTS)/3_place.odb
+	cp $(OUT)/place.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.sdc $(OUT)/cts.sdc
+	cp $(RESULTS)/4_cts.odb $@
+
+# routing and fill
+route: $(OUT)/route.odb
+
+$(OUT)/.route.stamp: $(OUT)/cts.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) flow/route.mk $(OUT)/cts.odb,$(DONT_USE))
+
+$(OUT)/route.odb: $(OUT)/.route.stamp
+	cp $(OUT)/cts.odb $(RESULTS)/4_cts.odb
+	cp $(OUT)/cts.sdc $(RESULTS)/4_cts.sdc
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.sdc $(OUT)/route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+# final database, netlist and GDS
+final: $(OUT)/final.gds
+
+$(OUT)/.final.stamp: $(OUT)/route.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) flow/route.mk flow/final_pre.tcl $(OUT)/route.odb,$(DONT_USE))
+
+$(OUT)/final.gds: $(OUT)/.final.stamp
+	cp $(OUT)/route.odb $(RESULTS)/5_route.odb
+	cp $(OUT)/route.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
+	cp $(RESULTS)/6_final.v $(OUT)/final.v
+	cp $(RESULTS)/6_final.gds $@
+
+# checks
+ORFS_VAR = $$($(ORFS) -s print-$(1) | sed 's/^$(1): //')
+CHECK_ENV = FTM_ROOT=$(ROOT) FTM_SLOW_LIBS="$(call ORFS_VAR,SLOW_LIB_FILES)" FTM_FAST_LIBS="$(call ORFS_VAR,FAST_LIB_FILES)"
+
+MODE_SDCS = constraints/func.sdc constraints/shift.sdc flow/flow.sdc
+
+# Every check runs, and the target fails if any of them did.
+define run_checks
+	status=0; \
+	$(CHECK_ENV) FTM_ODB=$(1) FTM_STAGE=$(2) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	for sdc in $(MODE_SDCS); do $(CHECK_ENV) FTM_ODB=$(1) FTM_SDC=$(ROOT)/$$sdc $(OPENROAD) flow/check_constraints.tcl || status=1; done; \
+	exit $$status
+endef
+
+check: $(OUT)/place.odb
+	$(call run_checks,$<,place)
+
+ci-flow: $(OUT)/global_place.odb
+	$(call run_checks,$<,global_place)
+
+SIGNOFF_CONFIG ?= signoff/ftm_engine.toml
+early: $(OUT)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+clean:
+	rm -rf $(OUT)

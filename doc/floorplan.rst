@@ -1,0 +1,215 @@
+Floorplan
+=========
+
+``ftm_engine`` is one flat ASAP7 block. The six SRAMs stand upright in a row
+along the south edge of the core, the logic fills the band above them and the
+strip east of them, and the pins sit on the west, north and east edges. The
+flow is OpenROAD-flow-scripts driven stage by stage from the top-level
+``Makefile``, with the settings in ``flow/`` and the constraints in
+``constraints/``.
+
+Core size
+---------
+
+The core is sized from the synthesized netlist after the scan swap, so that
+cells, taps and macros fill 56% of it once repair and the clock tree have added
+their cells. We allow 25% of growth over the scan netlist (``FTM_GROWTH``).
+Earlier ASAP7 blocks grew 8 to 24% to routing, and the hold buffers on the shift
+paths come on top of that:
+
+.. math::
+
+   A_{core} = \frac{1.25\,A_{cells} + A_{taps} + A_{macros}}{0.56},
+   \qquad W = \sqrt{1.4\,A_{core}}, \qquad H = W / 1.4
+
+The macros are 6 x 16.72 x 84 um = 8,427 um2. Taps are estimated at both ends
+of each row and every 50 um along it, which is about 100 um2. For example a scan
+netlist of 7,850 um2 gives a core of 32,750 um2, or 214.1 x 153.0 um, which is
+50% full at the floorplan. Height is rounded to the 0.27 um row and width to the
+0.054 um site. The die is the core plus 2.16 um on every side (eight rows), which
+keeps the core and the SRAM pins on the M4 track grid. The floorplan step prints
+its ``core size:`` lines, and it stops if the strip east of the SRAM row would be
+narrower than 20 um.
+
+SRAM row
+--------
+
+The LEF puts every signal pin of ``fakeram_256x128`` on M4 along its west
+edge, so an instance in MY has its pins on the east edge. The SRAMs are placed
+west to east from the core's south-west corner, flush with the south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x from the core's west edge (um)
+     - Pins face
+   * - ``u_ram_ing0``
+     - MY
+     - 0
+     - channel 1
+   * - ``u_ram_ing1``
+     - R0
+     - 34.72
+     - channel 1
+   * - ``u_ram_xa0``
+     - MY
+     - 51.44
+     - channel 2
+   * - ``u_ram_xb0``
+     - R0
+     - 86.16
+     - channel 2
+   * - ``u_ram_xa1``
+     - MY
+     - 102.88
+     - channel 3
+   * - ``u_ram_xb1``
+     - R0
+     - 137.60
+     - channel 3
+
+Each pair faces an 18 um channel with its pins, and the backs of neighbouring
+pairs meet, so the row spans 6 x 16.72 + 3 x 18 = 154.32 um. The estimate
+ingress sits by the west pins, and the transform logic above the four transform
+SRAMs. We use no placement regions. Timing-driven placement pulls the logic to
+the pins it talks to.
+
+Rows are cut 1 um beside each SRAM and 2 um above it. That leaves 15.9 um rows
+in the channels, above the 14 um below which a row gets no tap. A soft blockage
+covers each channel up to the top of the SRAMs, so global placement leaves it to
+the SRAM wiring, while repair can still put its buffers there. The SRAM inputs
+need about 50 ps of hold at every corner, which is some five buffers an input.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``est_*``
+     - west, above the SRAM row
+     - M4
+   * - ``ts_*``, ``result_*``
+     - east, over its full height where the east strip is 20 um or wider
+     - M4
+   * - ``ring_in_*``, ``ring_out_*``, ``clk``, ``rst_n``, ``ring_clk``,
+       ``ring_rst_n``, ``scan_*``
+     - north
+     - M5
+
+The south edge carries no pins. The order along each edge is left to the pin
+placer, which runs after the first global placement.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - straps, vertical
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - straps, horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - straps, vertical
+     - 0.544
+     - 0.5
+     - 10.8
+   * - M8
+     - straps over the SRAM row
+     - 2.0
+     - 1.0
+     - 10.8
+   * - M8
+     - straps above the SRAM row
+     - 1.6
+     - 1.0
+     - 21.6
+   * - M9
+     - straps and supply pins
+     - 1.6
+     - 1.0
+     - 21.6
+
+The SRAM supply pins are M4 bars across each macro. A macro grid adds M5
+straps at 2.7 um over every SRAM and connects M4 to M5 and M5 to M6. The SRAM
+row draws the most current per area (5 mW a macro), so its M8 straps are the
+widest and closest. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to
+M9 vias one of 0.114 um, because the default arrays break the deck's V6 spacing
+and its wire rules. The floorplan step runs ``check_power_grid`` on VDD and VSS
+and stops on any unconnected shape or instance. Signals route on M2 to M7.
+
+Clocking
+--------
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to it. The
+constraints come in two modes: ``func`` holds ``scan_enable`` and
+``scan_mode`` at 0, and ``shift`` holds them at 1 with both clocks at 10 ns.
+The flow itself reads ``flow/flow.sdc``, which is the functional mode with the
+two scan controls left free, so that repair also fixes hold on the shift paths.
+
+The clock tree is built from BUFx12 in LVT, with clock wires estimated at M5's
+resistance. Before the tree the SRAM clock pins are taken off, because the tree
+builder would give the macros a tree of their own that runs well ahead of the
+registers. After the tree each SRAM is hung on the leaf of its clock's register
+tree that is nearest its clock pin. The constraints are then read again, since
+the port budgets count from the mean clock arrival at the registers, and setup
+and hold are repaired with a hold margin of 20 ps.
+
+The clock gates are the RTL's ICGx1 cells. Their SE pin takes ``scan_enable``,
+so that shift clocks every gated register.
+
+Scan
+----
+
+At the floorplan every DFFHQN becomes the SDFH of the same size and Vt, with
+SE on ``scan_enable``. Synthesis never maps to DFFHQx4, which has no scan twin.
+SDFH has only QN, so each chain inverts its data. After the first global
+placement the flops are grouped by clock domain and by the clock gate (or port)
+that clocks them. Each group is ordered in a serpentine over 5 um bands, the
+groups follow each other by their centres, and the order is cut into eight
+chains: chains 0 to 6 hold the ``clk`` registers in equal parts and chain 7 the
+``ring_clk`` registers, so that a shift path seldom crosses between branches of
+the clock tree. ``scan_in[i]`` feeds the
+first SI of chain ``i``, and the last QN drives ``scan_out[i]`` in place of the
+RTL's tie.
+
+No chain ends on the first stage of a synchroniser, since its output would then
+reach a port. A first stage is a register named ``first_stage`` (or
+``stage_q[0]``) inside an instance whose name contains ``sync``, or a register
+whose name ends in ``_meta``, as in the reset synchronisers. A register whose D
+comes through buffers and inverters alone from another clock's register, or
+from ``rst_n`` or ``ring_rst_n``, counts as one too.
+
+Checks
+------
+
+``make ci-flow`` runs the flow through global placement and then
+``scripts/check_floorplan.tcl`` and ``flow/check_constraints.tcl``. The first
+holds the database and the flow's settings to the targets above: core shape and
+utilisation, the SRAM row, channels, rows and taps, pin edges, supply
+connections and grid, signal layers, and the scan chains traced from
+``scan_in`` to ``scan_out``. The second reads each SDC on the placed netlist and
+fails on a name that matches nothing or on an unconstrained endpoint. ``make
+check`` runs the same on the detailed placement.

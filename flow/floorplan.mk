@@ -1,0 +1,20 @@
+# floorplan: scan swap, core size, SRAM row, taps, grid
+
+export PRE_FLOORPLAN_TCL  = $(FTM_FLOW)/floorplan_pre.tcl
+export FTM_ASPECT_RATIO   = 1.4
+export FTM_TARGET_UTIL    = 0.56
+export FTM_GROWTH         = 1.25
+export FTM_CORE_MARGIN    = 2.16
+export REMOVE_ABC_BUFFERS = 0
+
+export MACRO_PLACEMENT_TCL = $(FTM_FLOW)/macro_place.tcl
+export FTM_CHANNEL         = 18.0
+export FTM_EAST_STRIP_MIN  = 20.0
+export FTM_HALO_X          = 1
+export FTM_HALO_Y          = 2
+export MACRO_PLACE_HALO    = $(FTM_HALO_X) $(FTM_HALO_Y)
+export MACRO_ROWS_HALO_X   = $(FTM_HALO_X)
+export MACRO_ROWS_HALO_Y   = $(FTM_HALO_Y)
+
+export PDN_TCL      = $(FTM_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FTM_FLOW)/pdn_check.tcl
