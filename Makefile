@@ -38,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route final check early ci-flow clean FORCE
+.PHONY: all synth floorplan global-place place cts route final check early ci-flow ci model-tests signoff own-checks clean FORCE
 all: place
 
 # synthesis
@@ -158,8 +158,32 @@ ci-flow: $(OUT)/global_place.odb
 	$(call run_checks,$<,global_place)
 
 SIGNOFF_CONFIG ?= signoff/ftm_engine.toml
+SIGNOFF_OUT    := build/signoff
 early: $(OUT)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $< -D build=$(BUILD) --out $(SIGNOFF_OUT)/early
+
+# continuous integration
+model-tests:
+	$(PYTHON) tests/test_model.py
+
+ci: model-tests
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci_function
+	scripts/four_state.sh
+	$(MAKE) ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global_place.odb -D build=$(BUILD) -j 4 --out $(SIGNOFF_OUT)/ci_early
+
+# sign-off: every stage from a clean build, the whole command, then the project's own scripts
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine
+	$(MAKE) own-checks
+
+own-checks: $(OUT)/final.gds
+	status=0; \
+	scripts/scan_shift.sh $(OUT)/final.v || status=1; \
+	scripts/four_state.sh $(OUT)/final.v || status=1; \
+	$(PYTHON) scripts/vt_share.py $(OUT)/final.v || status=1; \
+	$(CHECK_ENV) FTM_ODB=$(OUT)/final.odb FTM_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)

@@ -2,7 +2,8 @@
 """Writes one Verilog file of ASAP7 cell models for every Vt flavour, for Icarus.
 
 The platform ships RVT models only, each file with its own copy of the UDPs.
-We keep one copy of each primitive and repeat every module for LVT and SLVT.
+We keep one copy of each primitive and repeat every module for LVT and SLVT,
+the empty shells of taps, fill and decap cells included.
 """
 
 import glob
@@ -16,7 +17,7 @@ BLOCK = re.compile(r"^(primitive|module)\s+(\w+).*?^end\1\b", re.DOTALL | re.MUL
 def main():
     output = sys.argv[1]
     folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
-    files = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v")))
+    files = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_*_RVT_*.v"))) + [os.path.join(folder, "empty.v")]
     if not files:
         print("cell_models: FAIL, no ASAP7 cell models in %s" % folder)
         return 1
@@ -37,8 +38,6 @@ def main():
             if name.endswith("_ASAP7_75t_R"):
                 for flavour in ("L", "SL"):
                     handle.write(re.sub(r"\b%s\b" % name, name[:-1] + flavour, text) + "\n")
-        for flavour in ("R", "L", "SL"):
-            handle.write("module TAPCELL_ASAP7_75t_%s;\nendmodule\n" % flavour)
     print("cell_models: %d primitives, %d modules" % (len(primitives), len(modules)))
     return 0
 
