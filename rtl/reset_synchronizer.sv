@@ -25,17 +25,18 @@ module reset_synchronizer (
   assign rst = scan_mode ? ~rst_n : reset_q;
 
   // close window
-  // close_q is the registered form of request_sync | reset_q | (hold_count != 0),
-  // so it rises one cycle ahead of reset_q and falls three cycles after it.
+  // The port closes on the synchroniser's output, a cycle ahead of reset_q, and
+  // close_q keeps it closed until three cycles after reset_q falls. Only the
+  // second stage may feed logic, because the first can still be metastable.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       hold_count <= 2'd3;
     end else if (hold_count != 2'd0) begin
       hold_count <= hold_count - 2'd1;
     end
-    close_q <= request_meta | request_sync | reset_q | hold_count[1];
+    close_q <= reset_q | hold_count[1];
   end
 
-  assign port_close = close_q;
+  assign port_close = request_sync | reset_q | close_q;
 
 endmodule

@@ -2,10 +2,13 @@ include = "signoff/ftm_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/ftm_engine"
+
 [files]
-synth = "build/ftm_engine/results/1_2_yosys.v"
-odb = "build/ftm_engine/results/6_final.odb"
-gds = "build/ftm_engine/results/6_final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -42,3 +45,25 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.55]
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset port enters its own domain through a two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.core_request", "u_config_crossing.ring_acknowledge", "u_status_crossing.core_request", "u_status_crossing.ring_acknowledge"]
+reason = "request and acknowledge of the two four-phase handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.snapshot_two_segments", "u_config_crossing.snapshot_two_chains", "u_config_crossing.snapshot_noise_factor", "u_config_crossing.snapshot_peak_factor", "u_config_crossing.snapshot_window_start"]
+reason = "the ring domain's configuration snapshot, held from before the acknowledge until the request falls, is copied by the core only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.ring_frame_count", "u_status_crossing.ring_last_flags", "u_status_crossing.ring_discard_count"]
+reason = "the core's status payload, held while its request is high, is loaded by the ring domain only on the synchronised request"
