@@ -13,19 +13,20 @@ Core size
 
 The core is sized from the synthesized netlist after the scan swap, so that
 cells, taps and macros fill 56% of it once repair and the clock tree have added
-their cells. We allow 25% of growth over the scan netlist (``FTM_GROWTH``).
-Earlier ASAP7 blocks grew 8 to 24% to routing, and the hold buffers on the shift
-paths come on top of that:
+their cells. We allow 10% of growth over the scan netlist (``FTM_GROWTH``),
+which is what the first routed block grew from its scan netlist to routing,
+hold buffers included (7,850 to 8,675 um2). With 25% allowed that block
+finished at 53.8% against the 56% target:
 
 .. math::
 
-   A_{core} = \frac{1.25\,A_{cells} + A_{taps} + A_{macros}}{0.56},
+   A_{core} = \frac{1.10\,A_{cells} + A_{taps} + A_{macros}}{0.56},
    \qquad W = \sqrt{1.4\,A_{core}}, \qquad H = W / 1.4
 
 The macros are 6 x 16.72 x 84 um = 8,427 um2. Taps are estimated at both ends
 of each row and every 50 um along it, which is about 100 um2. For example a scan
-netlist of 7,850 um2 gives a core of 32,750 um2, or 214.1 x 153.0 um, which is
-50% full at the floorplan. Height is rounded to the 0.27 um row and width to the
+netlist of 7,850 um2 gives a core of about 30,600 um2, or about 207 x 148 um,
+which is 53% full at the floorplan. Height is rounded to the 0.27 um row and width to the
 0.054 um site. The die is the core plus 2.16 um on every side (eight rows), which
 keeps the core and the SRAM pins on the M4 track grid. The floorplan step prints
 its ``core size:`` lines, and it stops if the strip east of the SRAM row would be

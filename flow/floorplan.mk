@@ -3,7 +3,8 @@
 export PRE_FLOORPLAN_TCL  = $(FTM_FLOW)/floorplan_pre.tcl
 export FTM_ASPECT_RATIO   = 1.4
 export FTM_TARGET_UTIL    = 0.56
-export FTM_GROWTH         = 1.25
+# The first routed block grew 10.5% from the scan netlist (7,850 to 8,675 um2), hold buffers included.
+export FTM_GROWTH         = 1.10
 export FTM_CORE_MARGIN    = 2.16
 export REMOVE_ABC_BUFFERS = 0
 

@@ -17,3 +17,8 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_RESIZE_TCL        = $(FTM_FLOW)/place_repair.tcl
 export TNS_END_PERCENT        = 100
 export FTM_PLACE_REPAIR_ITERATIONS = 5000
+
+# Routed parasitics put 32 pins up to 23% over the 320 ps slew limit where repair had met it
+# on estimates, so repair_design works to a margin.
+export SLEW_MARGIN = 25
+export CAP_MARGIN  = 10

@@ -9,9 +9,9 @@ mkdir -p "$out"
 command -v iverilog >/dev/null || { echo "four_state: FAIL, iverilog is missing"; exit 1; }
 
 if [ $# -ge 1 ]; then
-  # Netlist with the kit's cell models
-  cells=$(ls "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/*.v)
-  sources=("$1" $cells tests/models/fakeram_256x128.sv)
+  # Netlist with the kit's cell models in every Vt flavour
+  python3 scripts/cell_models.py "$out/asap7_cells.v"
+  sources=("$1" "$out/asap7_cells.v" tests/models/fakeram_256x128.sv)
 else
   # Icarus can't read every SystemVerilog form of the RTL, so Yosys elaborates it first
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
