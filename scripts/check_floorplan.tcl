@@ -77,6 +77,9 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {$type eq "CORE_WELLTAP"} {
     lappend taps $inst
+  } elseif {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    # Fill and decap cells fill what is left, so they count neither as use nor as logic
+    continue
   } elseif {[string match CORE* $type]} {
     lappend cells $inst
   }
