@@ -40,3 +40,21 @@ Runs
      -
      -
      - 7,857
+   * - first full pass, routed and signed off in both modes
+     - b6a285e
+     - GDS, whole sign-off run
+     - +11.0
+     - 0
+     - +4.6
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,675
+
+The first full pass's own scripts on its final netlist and database: scan
+shift through all eight chains passed (7 x 1,165 and 199 flops), the
+four-state check passed once ``scan_out`` was taken out of its control
+outputs (it shows the last flop of each chain, a data register without
+reset), the Vt shares passed (RVT 69.6%, LVT 19.8%, SLVT 10.6%) and the
+floorplan check passed 14 of 14 once fill and decap cells were no longer
+counted as logic.
+

@@ -68,8 +68,10 @@ module ftm_engine_xcheck;
     .scan_out       (scan_out)
   );
 
-  wire [7:0] control = {est_ready, ts_ready, result_valid, result_last,
-                        ring_in_ready, ring_out_valid, ring_out_first, ^scan_out};
+  // scan_out is left out: after scan insertion it shows the last flop of each
+  // chain, a data register without reset, and it carries nothing in this mode
+  wire [6:0] control = {est_ready, ts_ready, result_valid, result_last,
+                        ring_in_ready, ring_out_valid, ring_out_first};
 
   integer unknown = 0;
   integer checked = 0;
