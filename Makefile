@@ -38,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route final check early ci-flow ci model-tests signoff own-checks clean FORCE
+.PHONY: all synth floorplan global-place place cts route final check early ci-flow ci model-tests signoff own-checks views clean FORCE
 all: place
 
 # synthesis
@@ -172,8 +172,21 @@ ci: model-tests
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global_place.odb -D build=$(BUILD) -j 4 --out $(SIGNOFF_OUT)/ci_early
 
+# hand-off views, each corner in its own session
+views: $(OUT)/views/ftm_engine.lef
+
+VIEW_ENV = FTM_VIEWS=1 FTM_ODB=$(OUT)/final.odb FTM_SPEF=$(RESULTS)/6_final.spef FTM_SDC=$(ROOT)/constraints/func.sdc FTM_OUT=$(OUT)/views
+
+$(OUT)/views/ftm_engine.lef: $(OUT)/final.gds flow/views.tcl constraints/func.sdc
+	$(VIEW_ENV) FTM_CORNER=ff FTM_LIBS="$(call ORFS_VAR,FAST_LIB_FILES)" $(OPENROAD) flow/views.tcl
+	$(VIEW_ENV) FTM_CORNER=ss FTM_LIBS="$(call ORFS_VAR,SLOW_LIB_FILES)" $(OPENROAD) flow/views.tcl
+	cp $(OUT)/final.v $(OUT)/views/ftm_engine.v
+	cp $(RESULTS)/6_final.spef $(OUT)/views/ftm_engine.spef
+	cp $(OUT)/final.gds $(OUT)/views/ftm_engine.gds
+	cp constraints/func.sdc constraints/shift.sdc $(OUT)/views/
+
 # sign-off: every stage from a clean build, the whole command, then the project's own scripts
-signoff: final
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine
 	$(MAKE) own-checks
 

@@ -11,7 +11,11 @@ set_case_analysis 0 [get_ports scan_enable]
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off Liberty views are written without the driver, because
+# write_timing_model would count its delay into every arc.
+if {![info exists ::env(FTM_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # derates

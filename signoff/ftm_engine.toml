@@ -1,4 +1,4 @@
-include = "signoff/ftm_engine.limits.toml"
+include = ["signoff/ftm_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
