@@ -38,10 +38,10 @@ The project's own scripts passed on the same routed block: the scan shift
 simulation through all eight chains (`scripts/scan_shift.sh`), the four-state
 simulation after reset (`scripts/four_state.sh`), the Vt shares
 (`scripts/vt_share.py`) and the floorplan and scan check
-(`scripts/check_floorplan.tcl`). Still open beyond the pending list: the
-hand-off views (LEF, Liberty at SS and FF, SPEF, SDC) are not built by make
-yet, the static drop has not been read with the bump pattern over the SRAM
-row, and no ECO stage exists yet.
+(`scripts/check_floorplan.tcl`). `make views` writes the hand-off views (LEF,
+Liberty at SS and FF, netlist, SPEF, SDC, GDS); they have been written from
+the first routed block but are not compared by `[[rebuilt]]` yet. No ECO stage
+exists yet.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -51,7 +51,7 @@ row, and no ECO stage exists yet.
 | Cells as placed | about 50,000 | 63,796 (51,892 logic) | b6a285e, first full pass |
 | Outline | 1.4 to 1 at 56% | 1.401 to 1, 53.8% | b6a285e, first full pass |
 | Vt mix of logic cells | SLVT <= 25%, RVT >= 35% | SLVT 10.6%, RVT 69.6%, LVT 19.8% | b6a285e, first full pass |
-| Static IR drop a rail | <= 3% | 0.47%, default feed, not the bump pattern | b6a285e, first full pass |
+| Static IR drop a rail | <= 3% | 2.17% (estimate: SRAM power from Liberty plus 5 mW) | b6a285e, drop with bumps (runs/04) |
 | Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | b6a285e, first full pass |
 | Slew, capacitance, fanout | Liberty limits | 32 pins over 320 ps at SS | b6a285e, first full pass |
 | DRC and LVS | no error beyond a stock block's | 0 and pass | b6a285e, first full pass |
