@@ -61,7 +61,8 @@ First review
      - high
      - A row of bumps over the SRAMs, each bump given as several points on
        the M9 straps, and the widest M8 and M9 straps over the row.
-     - IR drop run of the first full pass (not run yet)
+     - drop with the bump pattern on the first routed block, 2.17% of 3%
+       (the run record on the drop with bumps)
    * - The 14-cycle stage rule, read as first read to last write, could not
        be met by any schedule.
      - medium
@@ -79,7 +80,8 @@ First review
      - medium
      - The transform takes the band over all four transform SRAMs, and
        search and result take the east strip.
-     - placement density map in ``runs/``
+     - the first placement and the floorplan check (``channel_blockages``,
+       ``macro_row``)
    * - The grid had no path from M8 down to M6.
      - medium
      - Vertical M7 straps join M6 to M8, with the cut pitches the deck needs.
