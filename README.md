@@ -67,7 +67,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model tests, `signoff run signoff/ftm_engine.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement,
 `signoff run --early` on the placed database and the project's floorplan and
-scan check. `make signoff` rebuilds every stage from a clean checkout and runs
+scan check. In a fresh clone with an empty home folder it took 32 minutes,
+over the 20 minutes we aim at, most of it the synthesis and global placement
+of the full design and the mutant runs. `make signoff` rebuilds every stage from a clean checkout and runs
 the whole sign-off with the project's own scripts.
 
 The project needs these installed tools: the `signoff` command (the project's
