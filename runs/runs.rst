@@ -49,6 +49,15 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,675
+   * - second pass, committed flow, timing and logic checks
+     - 48e5aa7
+     - GDS, sign-off timing, logic, placement
+     - +5.5
+     - 0
+     - +11.6
+     - 0 (global route)
+     - 0 router
+     - 8,693
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

@@ -11,7 +11,7 @@ the slow corner.
 
 ![Routed ftm_engine, M2 to M4](doc/pictures/layout.png)
 
-The routed block of the first full pass (211.8 x 151.2 um core), lower signal
+The routed block of the second pass (206.9 x 147.7 um core), lower signal
 metals only. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east.
@@ -19,44 +19,47 @@ strip to the east.
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes
-its testbench; one full pass has gone from RTL to GDS, and the whole
-`signoff run` on it passed 25 checks and failed four (`rtl`, `crossings`,
-`electrical`, `record`). Each miss stands in `signoff/pending` with its
-figure and cause, and the causes of three are fixed in the sources but not
-yet rerun on a new layout. RTL freeze has not been declared.
+its testbench. Two passes have gone from RTL to GDS. The whole `signoff run`
+on the first passed 25 checks and failed `rtl`, `crossings`, `electrical` and
+`record`. The second pass, built from the committed flow and the current RTL,
+cleared `crossings` and `electrical` and met the 56% utilisation; on it the
+timing, logic and placement checks have run, `rtl` still fails, and DRC, LVS,
+routing, power and drop were still running when this was written. Each miss
+stands in `signoff/pending` with its figure. RTL freeze has not been declared,
+because the `rtl` failure is not diagnosed.
 
-The block is built with one radix-2 butterfly a cycle
-(`BUTTERFLIES` = 1), the count whose size comes nearest the planned 50,000
-cells. Even so it is off that estimate: 63,796 cells as placed, of which
-51,892 are logic cells and the rest the clock tree, hold and repair buffers
+The block is built with one radix-2 butterfly a cycle (`BUTTERFLIES` = 1),
+the count whose size comes nearest the planned 50,000 cells. Even so it is
+off that estimate: 64,452 cells as placed, of which 51,764 are logic cells and
+the rest the clock tree, hold and repair buffers
 (`runs/01-trial-synthesis.rst`).
 
 The SRAM model has a typical view only, so every timing figure that crosses
-an SRAM is an estimate, held with a 10% derate.
-
-The project's own scripts passed on the same routed block: the scan shift
-simulation through all eight chains (`scripts/scan_shift.sh`), the four-state
-simulation after reset (`scripts/four_state.sh`), the Vt shares
-(`scripts/vt_share.py`) and the floorplan and scan check
-(`scripts/check_floorplan.tcl`). `make views` writes the hand-off views (LEF,
-Liberty at SS and FF, netlist, SPEF, SDC, GDS); they have been written from
-the first routed block but are not compared by `[[rebuilt]]` yet. No ECO stage
-exists yet.
+an SRAM is an estimate, held with a 10% derate, and so are power and drop.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +11.0 ps, func and shift | b6a285e, first full pass |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.6 ps | b6a285e, first full pass |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.5 ps, func and shift | 48e5aa7, second pass |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +11.6 ps | 48e5aa7, second pass |
 | Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles | 99e62e9, bench workload |
-| Cells as placed | about 50,000 | 63,796 (51,892 logic) | b6a285e, first full pass |
-| Outline | 1.4 to 1 at 56% | 1.401 to 1, 53.8% | b6a285e, first full pass |
-| Vt mix of logic cells | SLVT <= 25%, RVT >= 35% | SLVT 10.6%, RVT 69.6%, LVT 19.8% | b6a285e, first full pass |
-| Static IR drop a rail | <= 3% | 2.17% (estimate: SRAM power from Liberty plus 5 mW) | b6a285e, drop with bumps (runs/04) |
-| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | b6a285e, first full pass |
-| Slew, capacitance, fanout | Liberty limits | 32 pins over 320 ps at SS | b6a285e, first full pass |
+| Cells as placed | about 50,000 | 64,452 (51,764 logic) | 48e5aa7, second pass |
+| Outline | 1.4 to 1 at 56% | 1.401 to 1, 56.4% | 48e5aa7, second pass |
+| Vt mix of logic cells | SLVT <= 25%, RVT >= 35% | SLVT 7.7%, RVT 72.3%, LVT 20.1% | 48e5aa7, second pass |
+| Slew, capacitance, fanout | Liberty limits | met | 48e5aa7, second pass |
+| Static IR drop a rail | <= 3% | 2.17% (estimate) | b6a285e, drop with bumps (runs/04) |
+| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | 48e5aa7, second pass |
 | DRC and LVS | no error beyond a stock block's | 0 and pass | b6a285e, first full pass |
 | Testbench coverage | 90% lines and branches | 99.1% and 99.1% | b6a285e, first full pass |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85% | b6a285e, first full pass |
+
+The project's own scripts passed on the routed blocks: the scan shift
+simulation through all eight chains (`scripts/scan_shift.sh`, first pass),
+the four-state simulation after reset (`scripts/four_state.sh`), the Vt shares
+(`scripts/vt_share.py`) and the floorplan and scan check
+(`scripts/check_floorplan.tcl`, both passes). `make views` writes the hand-off
+views (LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS); they have been
+written from the first routed block but are not compared by `[[rebuilt]]` yet.
+No ECO stage exists yet.
 
 ## Using the repository
 
