@@ -186,7 +186,9 @@ $(OUT)/views/ftm_engine.lef: $(OUT)/final.gds flow/views.tcl constraints/func.sd
 	cp constraints/func.sdc constraints/shift.sdc $(OUT)/views/
 
 # sign-off: every stage from a clean build, the whole command, then the project's own scripts
+# The bumps feed the M9 straps of the routed block, so their points follow its outline.
 signoff: final views
+	FTM_ODB=$(OUT)/final.odb FTM_OUT=signoff/power_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine
 	$(MAKE) own-checks
 

@@ -49,14 +49,14 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,675
-   * - second pass, committed flow, timing and logic checks
+   * - second pass, committed flow, checks in groups
      - 48e5aa7
-     - GDS, sign-off timing, logic, placement
+     - GDS, sign-off timing, logic, layout, decks
      - +5.5
      - 0
      - +11.6
      - 0 (global route)
-     - 0 router
+     - 0 router, 0 beyond stock
      - 8,693
 
 The first full pass's own scripts on its final netlist and database: scan

@@ -31,6 +31,8 @@ foreach net {VDD VSS} shift {0.0 25.0} {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set strap_bottom [expr {[$box yMin] / double($units)}]
+        set strap_top [expr {[$box yMax] / double($units)}]
       }
     }
   }
@@ -47,7 +49,10 @@ foreach net {VDD VSS} shift {0.0 25.0} {
       if {[llength $under] == 0} { set under [list $nearest] }
       foreach strap $under {
         foreach dy {-6.0 -2.0 2.0 6.0} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+          # A pad that overhangs the end of the straps feeds only where they run
+          if {$y + $dy > $strap_bottom && $y + $dy < $strap_top} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+          }
         }
       }
     }

@@ -22,9 +22,9 @@ The design is **not signed off**. The RTL is complete at full size and passes
 its testbench. Two passes have gone from RTL to GDS. The whole `signoff run`
 on the first passed 25 checks and failed `rtl`, `crossings`, `electrical` and
 `record`. The second pass, built from the committed flow and the current RTL,
-cleared `crossings` and `electrical` and met the 56% utilisation; on it the
-timing, logic and placement checks have run, `rtl` still fails, and DRC, LVS,
-routing, power and drop were still running when this was written. Each miss
+cleared `crossings` and `electrical` and met the 56% utilisation. On it the
+timing, logic, placement, layout and deck checks have run in groups and pass,
+except `rtl`, which still fails; no single whole run has been made on it. Each miss
 stands in `signoff/pending` with its figure. RTL freeze has not been declared,
 because the `rtl` failure is not diagnosed.
 
@@ -46,9 +46,9 @@ an SRAM is an estimate, held with a 10% derate, and so are power and drop.
 | Outline | 1.4 to 1 at 56% | 1.401 to 1, 56.4% | 48e5aa7, second pass |
 | Vt mix of logic cells | SLVT <= 25%, RVT >= 35% | SLVT 7.7%, RVT 72.3%, LVT 20.1% | 48e5aa7, second pass |
 | Slew, capacitance, fanout | Liberty limits | met | 48e5aa7, second pass |
-| Static IR drop a rail | <= 3% | 2.17% (estimate) | b6a285e, drop with bumps (runs/04) |
+| Static IR drop a rail | <= 3% | 2.19% (estimate) | 48e5aa7, second pass |
 | Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | 48e5aa7, second pass |
-| DRC and LVS | no error beyond a stock block's | 0 and pass | b6a285e, first full pass |
+| DRC and LVS | no error beyond a stock block's | 0 and pass | 48e5aa7, second pass |
 | Testbench coverage | 90% lines and branches | 99.1% and 99.1% | b6a285e, first full pass |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85% | b6a285e, first full pass |
 
