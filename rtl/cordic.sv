@@ -33,12 +33,16 @@ module cordic #(
     16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd0
   };
 
-  logic                 valid  [ITERATIONS+1];
-  logic                 rotate [ITERATIONS+1];
-  logic [TAG_WIDTH-1:0] tag    [ITERATIONS+1];
-  logic signed [19:0]   x      [ITERATIONS+1];
-  logic signed [19:0]   y      [ITERATIONS+1];
-  logic [15:0]          z      [ITERATIONS+1];
+  // Register arrays are packed, so that synthesis keeps them as registers
+  // and does not infer and reshape memories.
+  typedef logic signed [19:0] coordinate_t;
+
+  logic [ITERATIONS:0]                valid;
+  logic [ITERATIONS:0]                rotate;
+  logic [ITERATIONS:0][TAG_WIDTH-1:0] tag;
+  coordinate_t [ITERATIONS:0]         x;
+  coordinate_t [ITERATIONS:0]         y;
+  logic [ITERATIONS:0][15:0]          z;
 
   // Pre-rotation into the right half plane
   logic               negate;
@@ -109,8 +113,8 @@ module cordic #(
   assign x_out = x[ITERATIONS];
   assign y_out = y[ITERATIONS];
 
-  logic                 gain_valid [3];
-  logic [TAG_WIDTH-1:0] gain_tag   [3];
+  logic [2:0]                gain_valid;
+  logic [2:0][TAG_WIDTH-1:0] gain_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin

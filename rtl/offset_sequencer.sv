@@ -91,12 +91,13 @@ module offset_sequencer (
   end
 
   // Tone tags wait for the read data
-  logic       wait_valid  [READ_LATENCY];
-  logic       wait_rotate [READ_LATENCY];
-  logic       wait_chain  [READ_LATENCY];
-  logic [1:0] wait_lane   [READ_LATENCY];
-  logic       wait_first  [READ_LATENCY];
-  logic       wait_last   [READ_LATENCY];
+  // (packed, so that synthesis keeps them as registers and infers no memory)
+  logic [READ_LATENCY-1:0]      wait_valid;
+  logic [READ_LATENCY-1:0]      wait_rotate;
+  logic [READ_LATENCY-1:0]      wait_chain;
+  logic [READ_LATENCY-1:0][1:0] wait_lane;
+  logic [READ_LATENCY-1:0]      wait_first;
+  logic [READ_LATENCY-1:0]      wait_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin

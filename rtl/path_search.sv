@@ -58,7 +58,7 @@ module path_search (
 
   logic [MERGE_STAGE:0] tag_valid;
   logic [MERGE_STAGE:0] tag_last;
-  logic [10:0]          tag_tap [POWER_STAGE + 1];
+  logic [POWER_STAGE:0][10:0] tag_tap;
   logic [DATA_STAGE:0]  tag_bank;
 
   logic scan_phase;
@@ -131,12 +131,14 @@ module path_search (
   endfunction
 
   logic [127:0] read_word;
-  logic [15:0]  magnitude [8];
-  logic [15:0]  square_high [8];
-  logic [15:0]  square_cross [8];
-  logic [15:0]  square_low [8];
-  logic [31:0]  square [8];
-  logic [31:0]  power [4];
+  // Register arrays are packed, so that synthesis keeps them as registers
+  // and does not infer and reshape memories.
+  logic [7:0][15:0] magnitude;
+  logic [7:0][15:0] square_high;
+  logic [7:0][15:0] square_cross;
+  logic [7:0][15:0] square_low;
+  logic [7:0][31:0] square;
+  logic [3:0][31:0] power;
 
   assign read_word = tag_bank[DATA_STAGE] ? xb1_read_data : xb0_read_data;
 
@@ -179,7 +181,7 @@ module path_search (
   // later, to keep both adds short.
   logic [31:0] window_power;
   logic [31:0] noise_sample;
-  logic [31:0] pair_max [2];
+  logic [1:0][31:0] pair_max;
   logic [31:0] word_max;
   logic [23:0] noise_low;
   logic        noise_carry;
@@ -251,7 +253,7 @@ module path_search (
 
   // Crossing
   logic [3:0]  lane_hit;
-  logic [10:0] lane_rank [4];
+  logic [3:0][10:0] lane_rank;
   logic        pair_hit [2];
   logic [10:0] pair_rank [2];
   logic        word_hit;

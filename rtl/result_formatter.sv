@@ -83,9 +83,9 @@ module result_formatter (
   logic [17:0] position [2];
   logic [24:0] slope [2];
   logic [1:0]  found;
-  logic [19:0] arrival [2];
-  logic [24:0] arrival_25 [2];
-  logic [31:0] arrival_3125 [2];
+  logic [1:0][19:0] arrival;       // register arrays packed, so that synthesis
+  logic [1:0][24:0] arrival_25;    // infers no memory
+  logic [1:0][31:0] arrival_3125;
   logic [25:0] arrival_ps [2];
   logic        earliest_second;
 
@@ -117,8 +117,8 @@ module result_formatter (
   // A time is the timestamp plus the sign-extended arrival, low half first.
   logic [47:0] timestamp;
   logic        timestamp_missing;
-  logic [24:0] time_low [2];
-  logic [23:0] time_high [2];
+  logic [1:0][24:0] time_low;      // packed, as above
+  logic [1:0][23:0] time_high;
   logic [47:0] beat_time [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_time

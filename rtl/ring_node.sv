@@ -31,8 +31,8 @@ module ring_node #(
   localparam int READ_BIT = 15;
   localparam int DONE_BIT = 14;
 
-  logic [15:0] entry_data [2];
-  logic        entry_first [2];
+  logic [1:0][15:0] entry_data;    // packed, so that synthesis infers no memory
+  logic [1:0]       entry_first;
   logic        read_pointer;
   logic        write_pointer;
   logic [1:0]  count;
