@@ -38,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route final check early ci-flow ci model-tests signoff own-checks views clean FORCE
+.PHONY: all synth floorplan global-place place cts route final check early ci-flow ci ci-function ci-layout model-tests signoff own-checks views clean FORCE
 all: place
 
 # synthesis
@@ -166,10 +166,15 @@ early: $(OUT)/place.odb
 model-tests:
 	$(PYTHON) tests/test_model.py
 
-ci: model-tests
+# The function checks and the flow through global placement share nothing, so they run side by side.
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+ci-function: model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci_function
 	scripts/four_state.sh
-	$(MAKE) ci-flow
+
+ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global_place.odb -D build=$(BUILD) -j 4 --out $(SIGNOFF_OUT)/ci_early
 
 # hand-off views, each corner in its own session
