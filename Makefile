@@ -38,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route final check early ci-flow ci ci-function ci-layout model-tests signoff own-checks views clean FORCE
+.PHONY: all synth floorplan global-place place cts route eco final check early ci-flow ci ci-function ci-layout model-tests signoff own-checks views clean FORCE
 all: place
 
 # synthesis
@@ -123,14 +123,27 @@ $(OUT)/route.odb: $(OUT)/.route.stamp
 	cp $(RESULTS)/5_route.sdc $(OUT)/route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
+# ECO on the routed database
+eco: $(OUT)/eco.odb
+
+$(OUT)/.eco.stamp: $(OUT)/route.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) flow/eco.tcl $(OUT)/route.odb,$(DONT_USE))
+
+$(OUT)/eco.odb: $(OUT)/.eco.stamp
+	$(CHECK_ENV) FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_DONT_USE="$(DONT_USE)" \
+	  FTM_ODB_IN=$(OUT)/route.odb FTM_ODB_OUT=$@.new FTM_REPORT=$(OUT)/eco.rpt \
+	  $(OPENROAD) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
+	mv $@.new $@
+	cat $(OUT)/eco.rpt
+
 # final database, netlist and GDS
 final: $(OUT)/final.gds
 
-$(OUT)/.final.stamp: $(OUT)/route.odb FORCE
-	$(call stamp,$(COMMON_INPUTS) flow/route.mk flow/final_pre.tcl $(OUT)/route.odb,$(DONT_USE))
+$(OUT)/.final.stamp: $(OUT)/eco.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) flow/route.mk flow/final_pre.tcl $(OUT)/eco.odb,$(DONT_USE))
 
 $(OUT)/final.gds: $(OUT)/.final.stamp
-	cp $(OUT)/route.odb $(RESULTS)/5_route.odb
+	cp $(OUT)/eco.odb $(RESULTS)/5_route.odb
 	cp $(OUT)/route.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(OUT)/final.odb
@@ -158,6 +171,8 @@ ci-flow: $(OUT)/global_place.odb
 	$(call run_checks,$<,global_place)
 
 SIGNOFF_CONFIG ?= signoff/ftm_engine.toml
+# SIGNOFF_FLAGS=--record writes the whole run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS  ?=
 SIGNOFF_OUT    := build/signoff
 early: $(OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -D build=$(BUILD) --out $(SIGNOFF_OUT)/early
@@ -194,7 +209,7 @@ $(OUT)/views/ftm_engine.lef: $(OUT)/final.gds flow/views.tcl constraints/func.sd
 # The bumps feed the M9 straps of the routed block, so their points follow its outline.
 signoff: final views
 	FTM_ODB=$(OUT)/final.odb FTM_OUT=signoff/power_sources.toml $(OPENROAD) scripts/bump_sources.tcl
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 own-checks: $(OUT)/final.gds

@@ -203,6 +203,17 @@ whose name ends in ``_meta``, as in the reset synchronisers. A register whose D
 comes through buffers and inverters alone from another clock's register, or
 from ``rst_n`` or ``ring_rst_n``, counts as one too.
 
+ECO
+---
+
+After routing, ``make eco`` reads the routed database, extracts its
+parasitics and times both corners. Setup misses are repaired by Vt swaps
+alone (``repair_timing -sequence vt_swap``). The three flavours share their
+cell layouts apart from the implant, so the wires stay as routed and only the
+GDS changes. A miss that swaps can't mend, or any hold miss, stops the stage
+with an error, because new buffers need a new detailed route. ``eco.rpt`` in
+the build folder holds the worst slacks before and after.
+
 Checks
 ------
 

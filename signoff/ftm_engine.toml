@@ -67,3 +67,12 @@ reason = "the ring domain's configuration snapshot, held from before the acknowl
 scheme = "qualified"
 from = ["u_status_crossing.ring_frame_count", "u_status_crossing.ring_last_flags", "u_status_crossing.ring_discard_count"]
 reason = "the core's status payload, held while its request is high, is loaded by the ring domain only on the synchronised request"
+
+# Hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/ftm_engine.lef"
+built = "$build/views/ftm_engine.lef"
+
+[[rebuilt]]
+committed = "views/ftm_engine_*.lib"
+built = "$build/views/ftm_engine_*.lib"
