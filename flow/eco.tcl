@@ -17,8 +17,6 @@ foreach lib $::env(FTM_FAST_LIBS) {
 }
 read_db $::env(FTM_ODB_IN)
 source $::env(FTM_PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use $::env(FTM_DONT_USE)
 
 # constraints after the tree
@@ -52,11 +50,81 @@ close [open $::env(FTM_REPORT) w]
 report_state "routed database"
 
 # setup repair
-# Only Vt swaps are allowed. The three flavours share their layouts apart from the implant, so the
-# routed wires stay as they are and the block needs no new routing.
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -verbose
-global_route -end_incremental
+# A cell on the worst failing path moves one Vt faster (RVT to LVT, LVT to SLVT), the swap that
+# gains the endpoint most first, until no setup path fails. The flavours share their pins and
+# wires, so no net is rerouted. We swap with odb rather than repair_timing, because the resizer
+# drives the global router, whose incremental mode takes the wires off every net it touches.
+set db [ord::get_db]
+set swaps {}
+
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+    return [$::db findMaster ${base}_ASAP7_75t_L]
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return [$::db findMaster ${base}_ASAP7_75t_SL]
+  }
+  return NULL
+}
+
+proc on_clock_tree {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+while {[llength $swaps] < 200} {
+  set path_ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path_ends]} {
+    break
+  }
+  set path_end [lindex $path_ends 0]
+  set endpoint [$path_end pin]
+  set best NULL
+  set best_slack [get_property $endpoint slack_max]
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[on_clock_tree $inst]} {
+      continue
+    }
+    set master [faster_master $inst]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set old_master [$inst getMaster]
+    $inst swapMaster $master
+    set slack [get_property $endpoint slack_max]
+    $inst swapMaster $old_master
+    if {$slack > $best_slack} {
+      set best $inst
+      set best_master $master
+      set best_slack $slack
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no Vt swap on the worst path gains [get_full_name $endpoint]"
+  }
+  lappend swaps "[$best getName] [[$best getMaster] getName] to [$best_master getName]"
+  $best swapMaster $best_master
+}
+
+set report [open $::env(FTM_REPORT) a]
+puts $report "== [llength $swaps] Vt swaps"
+foreach swap $swaps {
+  puts $report $swap
+}
+close $report
 report_state "after Vt swaps"
 
 # Anything left needs new cells and new routing, which this stage does not do.
