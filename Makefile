@@ -127,11 +127,14 @@ $(OUT)/route.odb: $(OUT)/.route.stamp
 eco: $(OUT)/eco.odb
 
 $(OUT)/.eco.stamp: $(OUT)/route.odb FORCE
-	$(call stamp,$(COMMON_INPUTS) flow/eco.tcl $(OUT)/route.odb,$(DONT_USE))
+	$(call stamp,$(COMMON_INPUTS) flow/extract.tcl flow/eco.tcl $(OUT)/route.odb,$(DONT_USE))
+
+ECO_ENV = $(CHECK_ENV) FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_DONT_USE="$(DONT_USE)" \
+  FTM_ODB_IN=$(OUT)/route.odb FTM_SPEF=$(OUT)/route.spef
 
 $(OUT)/eco.odb: $(OUT)/.eco.stamp
-	$(CHECK_ENV) FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_DONT_USE="$(DONT_USE)" \
-	  FTM_ODB_IN=$(OUT)/route.odb FTM_ODB_OUT=$@.new FTM_REPORT=$(OUT)/eco.rpt \
+	$(ECO_ENV) $(OPENROAD) flow/extract.tcl > $(OUT)/extract.log 2>&1 || { tail -20 $(OUT)/extract.log; exit 1; }
+	$(ECO_ENV) FTM_ODB_OUT=$@.new FTM_REPORT=$(OUT)/eco.rpt \
 	  $(OPENROAD) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
 	mv $@.new $@
 	cat $(OUT)/eco.rpt

@@ -1,6 +1,6 @@
 # ECO on the routed block: Vt swaps for the last setup misses
 
-foreach variable {FTM_ROOT FTM_ODB_IN FTM_ODB_OUT FTM_REPORT FTM_SLOW_LIBS FTM_FAST_LIBS FTM_PLATFORM_DIR FTM_DONT_USE} {
+foreach variable {FTM_ROOT FTM_ODB_IN FTM_ODB_OUT FTM_SPEF FTM_REPORT FTM_SLOW_LIBS FTM_FAST_LIBS FTM_PLATFORM_DIR FTM_DONT_USE} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     error "eco: $variable is not set"
   }
@@ -26,12 +26,8 @@ set_propagated_clock [all_clocks]
 
 # parasitics from the routed wires
 # The kit has one set of extraction rules, so one SPEF serves both corners.
-set spef [file rootname $::env(FTM_ODB_OUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FTM_PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef -corner slow $::env(FTM_SPEF)
+read_spef -corner fast $::env(FTM_SPEF)
 
 proc report_state {label} {
   set report [open $::env(FTM_REPORT) a]
@@ -140,7 +136,4 @@ if {[llength $misses]} {
   error "eco: slack still below zero after the Vt swaps: [join $misses {, }]"
 }
 
-# The extracted parasitics would travel in the database, so they go first.
-set block [ord::get_db_block]
-$block destroyParasitics [$block getNets]
 write_db $::env(FTM_ODB_OUT)
