@@ -58,6 +58,33 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,693
+   * - rtl check on the synthesis of packed register arrays
+     - 6a9bfbf
+     - synthesis, sign-off rtl
+     -
+     -
+     -
+     -
+     -
+     - 7,028
+   * - third pass, routed
+     - 6a9bfbf
+     - GDS, sign-off timing and logic
+     - -6.9
+     - -6.9
+     - +12.1
+     - 0 (global route)
+     - 0 router
+     - 8,648
+   * - third pass after the ECO, whole sign-off run, SIGNOFF PASS
+     - dd1773a
+     - GDS, whole sign-off run, recorded
+     - +6.9
+     - 0
+     - +9.5
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,648
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the
