@@ -22,7 +22,8 @@ RTL_ABS   := $(abspath $(RTL_FILES))
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's steps must run in order, even when this Makefile runs with -j.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) \
   FTM_RTL_FILES="$(RTL_ABS)" DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=8
 
