@@ -159,6 +159,15 @@ def frame_pair(paths0, paths1, tones=1024, amplitude=9000, noise=40.0, seed=7):
     return beats_from_tones(chain0, chain1)
 
 
+def noise_window_frames():
+    """(WINDOW_START, words) of frames whose threshold is the noise term."""
+    return [
+        (1536, frame_pair([(1.0, 40.3, 0.3)], [(1.0, 60.8, 1.0)], amplitude=2000, noise=3000.0, seed=23)),
+        # Taps of a few units, where the low bits of each tap's power move the noise mean
+        (512, frame_pair([(1.0, 12.3, 0.3)], [(1.0, 14.8, 1.0)], amplitude=60, noise=100.0, seed=31)),
+    ]
+
+
 def run_frames(case, frames):
     """frames: list of (frame number, words, timestamp); all well formed."""
     stream = []
@@ -188,7 +197,7 @@ def short():
 
 def paths():
     case = Case("paths", "Single and two-path channels, extreme slopes, full scale, zeros, no crossing, "
-                         "window edge, negative arrival and 48-bit wrap")
+                         "window edge, noise-limited thresholds, negative arrival and 48-bit wrap")
     frames = [
         (0, frame_pair([(1.0, 32, 0.3)], [(1.0, 40, 1.1)]), 5_000_000),
         (1, frame_pair([(0.5, 20, 0.0), (1.0, 30, 0.9)], [(0.5, 20, 2.0), (1.0, 30, 0.1)]), 6_000_000),
@@ -218,6 +227,11 @@ def paths():
     run_frames(case, [(0, close_pair, 15_000_000)])
     case.write_register(REGISTER_WINDOW_START, 1538)
     run_frames(case, [(1, close_pair, 16_000_000)])
+
+    # Noise windows over the last and the second quarter of the taps
+    for frame, timestamp, (window, words) in zip((2, 3), (17_000_000, 18_000_000), noise_window_frames()):
+        case.write_register(REGISTER_WINDOW_START, window)
+        run_frames(case, [(frame, words, timestamp)])
     case.write_register(REGISTER_WINDOW_START, 0x0300)
     return case
 

@@ -67,6 +67,19 @@ def test_sidelobes():
     assert clean["arrival"] == 2048, clean["arrival"]
 
 
+def test_noise_windows():
+    # Both chains take their threshold from the noise term, so the power of
+    # every tap in the window reaches the result
+    for window, words in generate_cases.noise_window_frames():
+        config = dict(model.DEFAULT_CONFIG, window_start=window)
+        _, chains = model.measure_frame(words, config, 0, 0)
+        for chain in chains:
+            found = chain["search"]
+            noise_term = (found["noise"] * config["noise_factor"]) >> 4
+            peak_term = (found["peak"] * config["peak_factor"]) >> 16
+            assert found["noise"] > 0 and noise_term > peak_term, (window, found)
+
+
 def test_no_path():
     result = model.measure_chain([(0, 0)] * 1024, model.DEFAULT_CONFIG)
     assert not result["found"]
