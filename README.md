@@ -11,26 +11,40 @@ the slow corner.
 
 ![Routed ftm_engine, M2 to M4](doc/pictures/layout.png)
 
-The routed block of the second pass (206.9 x 147.7 um core), lower signal
+The routed block of the third pass (206.9 x 147.7 um core), lower signal
 metals only. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes
-its testbench. Two passes have gone from RTL to GDS. The whole `signoff run`
-on the first passed 25 checks and failed `rtl`, `crossings`, `electrical` and
-`record`. The second pass, built from the committed flow and the current RTL,
-cleared `crossings` and `electrical` and met the 56% utilisation. On it the
-timing, logic, placement, layout and deck checks have run in groups and pass,
-except `rtl`, which still fails; no single whole run has been made on it. Each miss
-stands in `signoff/pending` with its figure. RTL freeze has not been declared,
-because the `rtl` failure is not diagnosed.
+A whole `signoff run` on the third routed block, after its ECO, gave
+**SIGNOFF PASS** in both modes (`func` and `shift`) at SS, TT and FF: 29
+checks passed and none failed (commit dd1773a, `runs/07-third-pass.rst`,
+figures in `runs/signoff.csv`). The layout was built stage by stage in a
+fresh build folder from the committed flow. Its synthesis-to-routing stages
+ran at 6a9bfbf, whose flow inputs are unchanged at dd1773a, and the ECO,
+final database, views and the run itself at dd1773a. A `make signoff` from a
+clean clone has not yet been run end to end as one command. The project's own
+scripts on the same block are listed below the table.
+
+RTL freeze is declared at commit 6a9bfbf. From it on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+That commit packed the register arrays, which cleared the `rtl` check
+(`runs/06-rtl-check.rst`).
+
+Open items: four mutants of the draw survive, which we take to be
+equivalent but have not proved (listed below); the ECO stage
+mends setup by Vt swaps only, because an incremental detailed route on this
+block did not converge, so a hold miss would need a new routing run; hold
+repair after the tree inserts about 7,500 buffers; no leakage recovery
+has run after timing closed, since the Vt mix is met as routed; and the locked limits
+allow 100,000 cells where the statement of work plans about 50,000
+(`signoff/pending`, `cells_limit`).
 
 The block is built with one radix-2 butterfly a cycle (`BUTTERFLIES` = 1),
 the count whose size comes nearest the planned 50,000 cells. Even so it is
-off that estimate: 64,452 cells as placed, of which 51,764 are logic cells and
+off that estimate: 63,814 cells as placed, of which 51,588 are logic cells and
 the rest the clock tree, hold and repair buffers
 (`runs/01-trial-synthesis.rst`).
 
@@ -39,27 +53,46 @@ an SRAM is an estimate, held with a 10% derate, and so are power and drop.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.5 ps, func and shift | 48e5aa7, second pass |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +11.6 ps | 48e5aa7, second pass |
-| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles | 99e62e9, bench workload |
-| Cells as placed | about 50,000 | 64,452 (51,764 logic) | 48e5aa7, second pass |
-| Outline | 1.4 to 1 at 56% | 1.401 to 1, 56.4% | 48e5aa7, second pass |
-| Vt mix of logic cells | SLVT <= 25%, RVT >= 35% | SLVT 7.7%, RVT 72.3%, LVT 20.1% | 48e5aa7, second pass |
-| Slew, capacitance, fanout | Liberty limits | met | 48e5aa7, second pass |
-| Static IR drop a rail | <= 3% | 2.19% (estimate) | 48e5aa7, second pass |
-| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | 48e5aa7, second pass |
-| DRC and LVS | no error beyond a stock block's | 0 and pass | 48e5aa7, second pass |
-| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | b6a285e, first full pass |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 85% | b6a285e, first full pass |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +6.9 ps func, +456 ps shift | dd1773a, third pass after ECO |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.5 ps | dd1773a, third pass after ECO |
+| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles | dd1773a, bench workload |
+| Cells as placed | about 50,000 | 63,814 (51,588 logic) | dd1773a, third pass after ECO |
+| Outline | 1.4 to 1 at 56% | 1.400 to 1, 56.3% | dd1773a, third pass after ECO |
+| Vt mix of logic cells | SLVT <= 25%, RVT >= 35% | SLVT 7.8%, RVT 72.3%, LVT 19.9% | dd1773a, third pass after ECO |
+| Slew, capacitance, fanout | Liberty limits | met | dd1773a, third pass after ECO |
+| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 56 ps skew, 337 ps latency, port skew 37 ps | dd1773a, third pass after ECO |
+| Power on the workload at TT | reported | 71.4 mW, 47.5 mW of it in the SRAMs (estimate) | dd1773a, third pass after ECO |
+| Static IR drop a rail, with the bumps | <= 3% | VDD 1.36%, VSS 2.20% (estimate) | dd1773a, third pass after ECO |
+| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | dd1773a, third pass after ECO |
+| DRC and LVS | no error beyond a stock block's | 0 and pass | dd1773a, third pass after ECO |
+| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | dd1773a, third pass after ECO |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | bc6ab74, `signoff --only bench,mutants` |
 
-The project's own scripts passed on the routed blocks: the scan shift
-simulation through all eight chains (`scripts/scan_shift.sh`, first pass),
-the four-state simulation after reset (`scripts/four_state.sh`), the Vt shares
-(`scripts/vt_share.py`) and the floorplan and scan check
-(`scripts/check_floorplan.tcl`, both passes). `make views` writes the hand-off
-views (LEF, Liberty at SS and FF, netlist, SPEF, SDC, GDS); they have been
-written from the first routed block but are not compared by `[[rebuilt]]` yet.
-No ECO stage exists yet.
+The project's own scripts passed on the same block, run by `make signoff`
+after the command: the scan shift simulation pushed a pattern through all
+eight chains (7 x 1,165 and 198 flops, `scripts/scan_shift.sh`), no control
+output was unknown after reset in the four-state simulation
+(`scripts/four_state.sh`), the Vt shares were met (`scripts/vt_share.py`),
+and the floorplan and scan check passed 14 of 14 (`scripts/check_floorplan.tcl`).
+
+The whole run's mutant draw left six mutants alive (90% and 85%). Two of
+them are now caught by two noise-limited frames in the `paths` case (commit
+bc6ab74). The other four change nothing that the ports or registers show, as
+far as we can tell from the specification and the mutated netlist, and each
+passed all eight bench runs when applied by hand to a copy of the RTL. These
+are arguments, not proofs:
+
+| Survivor | Why no test sees it |
+|---|---|
+| `stage[0]` stuck at 1 in the write enable of bank XA1 (`fft_sequencer.sv`) | the extra write bit falls in stages where XA1 is only read, and never meets the macro's enable |
+| bit 0 of the ring reset's hold count stuck at 0 (`reset_synchronizer.sv`) | only bit 1 of the count reaches the port close, and it runs the same |
+| `start_pass2` stuck at 1 at the slope register (`offset_sequencer.sv`) | the register reloads every cycle, but from a slope that only changes in pass 1 |
+| the interpolator's idle test inverted (`parabolic_interpolator.sv`) | the magnitude is loaded one step later, from values that are frozen by then |
+
+`make views` writes the hand-off views (LEF, Liberty at SS and FF, netlist,
+SPEF, SDC, GDS), each corner in its own session. The LEF and both Liberty
+files are committed under `views/`, and the `rebuilt` check compares every
+new build with them.
 
 ## Using the repository
 
@@ -68,12 +101,14 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model tests, `signoff run signoff/ftm_engine.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement,
-`signoff run --early` on the placed database and the project's floorplan and
-scan check. In a fresh clone with an empty home folder it took 32 minutes,
-over the 20 minutes we aim at, most of it the synthesis and global placement
-of the full design and the mutant runs. `make signoff` rebuilds every stage from a clean checkout and runs
-the whole sign-off with the project's own scripts.
+lock,design,bench,mutants,coverage`, the four-state simulation of the RTL, the
+flow through global placement, `signoff run --early` on the globally placed
+database and the project's floorplan, scan and constraint checks. The function checks and the flow run side by side. In a fresh
+clone with an empty home folder it took 24 minutes, against the 20
+minutes we aim at, most of it the global placement of the full design and the
+mutant runs. `make signoff` rebuilds every stage (synthesis, floorplan,
+placement, clock tree, routing, ECO, final database and views) and runs the
+whole sign-off with the project's own scripts.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
@@ -87,8 +122,9 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | generated cases, model tests, unit benches, four-state check |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration and the floorplan, grid, scan and clock scripts |
+| `flow/` | ORFS configuration and the floorplan, grid, scan, clock and ECO scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, floorplan, design review |
+| `views/` | hand-off LEF and Liberty at SS and FF, written by `make views` |
 | `runs/` | the run table and a record of each run that decided something |
