@@ -83,6 +83,8 @@ module estimate_ingress (
   logic        beat_last;
   logic [1:0]  beat_frame;
 
+  // Kept apart from its copies in the tone words
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
@@ -191,10 +193,40 @@ module estimate_ingress (
   end
 
   // Tone words
+  // Every 32-bit slice of the two words is enabled by a copy of beat_valid,
+  // to keep each enable's fanout short and next to its slice.
+  localparam int SLICES = 4;
+
+  logic [2*SLICES-1:0] valid_copy;
+  logic [127:0]        ing0_shifted;
+  logic [127:0]        ing1_shifted;
+
+  // Kept apart so each copy drives its own slice. Each copy is a block of
+  // its own, because synthesis would shrink a vector of equal bits to one.
+  for (genvar s = 0; s < 2*SLICES; s++) begin : g_valid_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_copy[s] <= 1'b0;
+      end else begin
+        valid_copy[s] <= accept;
+      end
+    end
+  end
+
+  assign ing0_shifted = {beat_data[31:0], ing0_write_data[127:32]};
+  assign ing1_shifted = {beat_data[63:32], ing1_write_data[127:32]};
+
   always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (valid_copy[s]) begin
+        ing0_write_data[32*s +: 32] <= ing0_shifted[32*s +: 32];
+      end
+      if (valid_copy[SLICES + s]) begin
+        ing1_write_data[32*s +: 32] <= ing1_shifted[32*s +: 32];
+      end
+    end
     if (beat_valid) begin
-      ing0_write_data <= {beat_data[31:0], ing0_write_data[127:32]};
-      ing1_write_data <= {beat_data[63:32], ing1_write_data[127:32]};
       ing_address <= beat_index[9:2];
     end
   end

@@ -8,18 +8,18 @@ module fft_crossbar #(
 ) (
   input  logic                         clk,
 
-  input  logic                         span_two,
+  input  logic [3:0]                   span_two,
   input  logic                         span_one,
 
-  input  logic                         load,
-  input  logic                         load_swap,
+  input  logic [1:0][7:0]              load,
+  input  logic [1:0][7:0]              load_swap,
   input  logic [127:0]                 bank0_read_data,
   input  logic [127:0]                 bank1_read_data,
   input  logic [1:0]                   select_group,
   output logic [BUTTERFLIES-1:0][31:0] operand_a,
   output logic [BUTTERFLIES-1:0][31:0] operand_b,
 
-  input  logic                         place,
+  input  logic [1:0][3:0]              place,
   input  logic                         place_swap,
   input  logic [1:0]                   place_group,
   input  logic [BUTTERFLIES-1:0][31:0] result_top,
@@ -47,10 +47,16 @@ module fft_crossbar #(
   logic [BUTTERFLIES-1:0][2:0] bottom_position;
 
   // pair words in word order
+  // Each 16-bit slice of a word has its own copy of the load and swap
+  // controls, which the sequencer keeps equal.
   always_ff @(posedge clk) begin
-    if (load) begin
-      words[0] <= load_swap ? bank1_read_data : bank0_read_data;
-      words[1] <= load_swap ? bank0_read_data : bank1_read_data;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (load[0][slice]) begin
+        words[0][slice/2][16*(slice%2) +: 16] <= load_swap[0][slice] ? bank1_read_data[16*slice +: 16] : bank0_read_data[16*slice +: 16];
+      end
+      if (load[1][slice]) begin
+        words[1][slice/2][16*(slice%2) +: 16] <= load_swap[1][slice] ? bank0_read_data[16*slice +: 16] : bank1_read_data[16*slice +: 16];
+      end
     end
   end
 
@@ -62,23 +68,30 @@ module fft_crossbar #(
 
     // operands
     assign select_slot = 2'(select_group * BUTTERFLIES + unit);
-    assign a_position = position(select_slot, 1'b0, span_two, span_one);
-    assign b_position = position(select_slot, 1'b1, span_two, span_one);
+    assign a_position = position(select_slot, 1'b0, span_two[0], span_one);
+    assign b_position = position(select_slot, 1'b1, span_two[1], span_one);
     assign operand_a[unit] = words[a_position[2]][a_position[1:0]];
     assign operand_b[unit] = words[b_position[2]][b_position[1:0]];
 
     // result lanes
     assign place_slot = 2'(place_group * BUTTERFLIES + unit);
-    assign top_position[unit] = position(place_slot, 1'b0, span_two, span_one);
-    assign bottom_position[unit] = position(place_slot, 1'b1, span_two, span_one);
+    assign top_position[unit] = position(place_slot, 1'b0, span_two[2], span_one);
+    assign bottom_position[unit] = position(place_slot, 1'b1, span_two[3], span_one);
   end
 
   // results in bank order
+  // Each lane of each bank has its own copy of the place control.
   always_ff @(posedge clk) begin
-    if (place) begin
-      for (int unit = 0; unit < BUTTERFLIES; unit++) begin
-        banks[top_position[unit][2] ^ place_swap][top_position[unit][1:0]] <= result_top[unit];
-        banks[bottom_position[unit][2] ^ place_swap][bottom_position[unit][1:0]] <= result_bottom[unit];
+    for (int lane = 0; lane < 8; lane++) begin
+      if (place[lane / 4][lane % 4]) begin
+        for (int unit = 0; unit < BUTTERFLIES; unit++) begin
+          if ({top_position[unit][2] ^ place_swap, top_position[unit][1:0]} == 3'(lane)) begin
+            banks[lane / 4][lane % 4] <= result_top[unit];
+          end
+          if ({bottom_position[unit][2] ^ place_swap, bottom_position[unit][1:0]} == 3'(lane)) begin
+            banks[lane / 4][lane % 4] <= result_bottom[unit];
+          end
+        end
       end
     end
   end

@@ -75,7 +75,7 @@ module fft_sequencer #(
   logic       busy;
   logic       reading;
   logic [3:0] stage;
-  logic       span_two;
+  logic [3:0] span_two;
   logic       span_one;
   logic [7:0] read_pair;
   logic [1:0] group;
@@ -90,6 +90,18 @@ module fft_sequencer #(
   logic       read_swap;
   logic [7:0] read_row [2];
   logic [7:0] write_row [2];
+
+  // Copies of the stage parity and the capture and place controls, each
+  // driving the muxes of one SRAM or one slice of a word (see the copies)
+  localparam int SLICES = 8;
+  localparam int READ_SLICES = 16;
+
+  logic [3:0]              request_odd;
+  logic [1:0][READ_SLICES-1:0] read_odd;
+  logic [1:0][SLICES-1:0]  capture_load;
+  logic [1:0][SLICES-1:0]  capture_swap;
+  logic [1:0][3:0]         place_lane;
+  logic [1:0][127:0]       bank_read_data;
 
   logic [PLACE_STAGE:0]      token_valid;
   logic [PLACE_STAGE:0][1:0] token_group;
@@ -122,7 +134,6 @@ module fft_sequencer #(
       busy <= 1'b0;
       reading <= 1'b0;
       stage <= 4'd0;
-      span_two <= 1'b0;
       span_one <= 1'b0;
       read_pair <= 8'd0;
       group <= 2'd0;
@@ -159,7 +170,6 @@ module fft_sequencer #(
         end else begin
           reading <= 1'b1;
           stage <= stage + 4'd1;
-          span_two <= stage == 4'd8;
           span_one <= stage == 4'd9;
         end
       end
@@ -181,6 +191,63 @@ module fft_sequencer #(
     token_pair <= {token_pair[EXPONENT_STAGE-1:0], read_pair};
   end
 
+  // Register copies
+  // Each copy takes the same value at the same edge as the register it
+  // stands for, so that no single flop drives the muxes of every SRAM or of
+  // all 256 bits of read data. Synthesis merges equal flops unless each sits
+  // alone in a process marked keep, hence one process per copy.
+  for (genvar copy = 0; copy < 4; copy++) begin : request_copies
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        request_odd[copy] <= 1'b0;
+      end else if (stage_end) begin
+        request_odd[copy] <= stage != 4'd10 && !stage[0];
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        span_two[copy] <= 1'b0;
+      end else if (stage_end && stage != 4'd10) begin
+        span_two[copy] <= stage == 4'd8;
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2 * READ_SLICES; copy++) begin : read_copies
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        read_odd[copy / READ_SLICES][copy % READ_SLICES] <= 1'b0;
+      end else if (stage_end) begin
+        read_odd[copy / READ_SLICES][copy % READ_SLICES] <= stage != 4'd10 && !stage[0];
+      end
+    end
+  end
+
+  for (genvar copy = 0; copy < 2 * SLICES; copy++) begin : capture_copies
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        capture_load[copy / SLICES][copy % SLICES] <= 1'b0;
+      end else begin
+        capture_load[copy / SLICES][copy % SLICES] <= token_valid[CAPTURE_STAGE-1] && token_group[CAPTURE_STAGE-1] == 2'd0;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      capture_swap[copy / SLICES][copy % SLICES] <= token_swap[CAPTURE_STAGE-1];
+    end
+  end
+
+  for (genvar copy = 0; copy < 8; copy++) begin : place_copies
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        place_lane[copy / 4][copy % 4] <= 1'b0;
+      end else begin
+        place_lane[copy / 4][copy % 4] <= token_valid[PLACE_STAGE-1];
+      end
+    end
+  end
+
   // SRAM requests, reads from set A in even stages
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -193,28 +260,34 @@ module fft_sequencer #(
       xb0_write <= 1'b0;
       xb1_write <= 1'b0;
     end else begin
-      xa0_enable <= stage[0] ? write_issue : read_issue;
-      xa1_enable <= stage[0] ? write_issue : read_issue;
-      xb0_enable <= stage[0] ? read_issue : write_issue;
-      xb1_enable <= stage[0] ? read_issue : write_issue;
-      xa0_write <= stage[0] && write_issue;
-      xa1_write <= stage[0] && write_issue;
-      xb0_write <= !stage[0] && write_issue;
-      xb1_write <= !stage[0] && write_issue;
+      xa0_enable <= request_odd[0] ? write_issue : read_issue;
+      xa1_enable <= request_odd[1] ? write_issue : read_issue;
+      xb0_enable <= request_odd[2] ? read_issue : write_issue;
+      xb1_enable <= request_odd[3] ? read_issue : write_issue;
+      xa0_write <= request_odd[0] && write_issue;
+      xa1_write <= request_odd[1] && write_issue;
+      xb0_write <= !request_odd[2] && write_issue;
+      xb1_write <= !request_odd[3] && write_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    xa0_address <= stage[0] ? write_row[0] : read_row[0];
-    xa1_address <= stage[0] ? write_row[1] : read_row[1];
-    xb0_address <= stage[0] ? read_row[0] : write_row[0];
-    xb1_address <= stage[0] ? read_row[1] : write_row[1];
+    xa0_address <= request_odd[0] ? write_row[0] : read_row[0];
+    xa1_address <= request_odd[1] ? write_row[1] : read_row[1];
+    xb0_address <= request_odd[2] ? read_row[0] : write_row[0];
+    xb1_address <= request_odd[3] ? read_row[1] : write_row[1];
   end
 
   assign xa0_write_data = bank0_write_data;
   assign xa1_write_data = bank1_write_data;
   assign xb0_write_data = bank0_write_data;
   assign xb1_write_data = bank1_write_data;
+
+  // read data of each bank, a byte at a time
+  for (genvar slice = 0; slice < READ_SLICES; slice++) begin : read_slices
+    assign bank_read_data[0][8*slice +: 8] = read_odd[0][slice] ? xb0_read_data[8*slice +: 8] : xa0_read_data[8*slice +: 8];
+    assign bank_read_data[1][8*slice +: 8] = read_odd[1][slice] ? xb1_read_data[8*slice +: 8] : xa1_read_data[8*slice +: 8];
+  end
 
   // data path
   fft_crossbar #(
@@ -223,14 +296,14 @@ module fft_sequencer #(
     .clk              (clk),
     .span_two         (span_two),
     .span_one         (span_one),
-    .load             (token_valid[CAPTURE_STAGE] && token_group[CAPTURE_STAGE] == 2'd0),
-    .load_swap        (token_swap[CAPTURE_STAGE]),
-    .bank0_read_data  (stage[0] ? xb0_read_data : xa0_read_data),
-    .bank1_read_data  (stage[0] ? xb1_read_data : xa1_read_data),
+    .load             (capture_load),
+    .load_swap        (capture_swap),
+    .bank0_read_data  (bank_read_data[0]),
+    .bank1_read_data  (bank_read_data[1]),
     .select_group     (token_group[SELECT_STAGE]),
     .operand_a        (operand_a),
     .operand_b        (operand_b),
-    .place            (token_valid[PLACE_STAGE]),
+    .place            (place_lane),
     .place_swap       (token_swap[PLACE_STAGE]),
     .place_group      (token_group[PLACE_STAGE]),
     .result_top       (result_top),

@@ -244,7 +244,7 @@ module ftm_engine #(
   logic [15:0] result_last_flags;
   logic        result_discard;
   logic        ingress_owns_ing;
-  logic        fft_owns_sets;
+  logic [11:0] fft_owns_copies;
 
   measurement_control u_measurement_control (
     .clk               (clk),
@@ -276,7 +276,11 @@ module ftm_engine #(
     .result_last_flags (result_last_flags),
     .result_discard    (result_discard),
     .ingress_owns_ing  (ingress_owns_ing),
-    .fft_owns_sets     (fft_owns_sets),
+    // The set SRAMs' selects take the ownership copies instead.
+    /* verilator lint_off PINCONNECTEMPTY */
+    .fft_owns_sets     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .fft_owns_copies   (fft_owns_copies),
     .status_send       (status_send),
     .frame_count       (frame_count),
     .last_flags        (last_flags),
@@ -456,23 +460,32 @@ module ftm_engine #(
   );
 
   // Transform set A
+  // Each 32-bit slice of the write data has its own ownership copy.
+  logic [127:0] xa0_write_data;
+  logic [127:0] xa1_write_data;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : write_slices
+    assign xa0_write_data[32*slice +: 32] = fft_owns_copies[4 + slice] ? fft_xa0_write_data[32*slice +: 32] : offset_xa0_write_data[32*slice +: 32];
+    assign xa1_write_data[32*slice +: 32] = fft_owns_copies[8 + slice] ? fft_xa1_write_data[32*slice +: 32] : offset_xa1_write_data[32*slice +: 32];
+  end
+
   sram_256x128 u_ram_xa0 (
     .clk        (clk),
     .rst        (rst),
-    .enable     (fft_owns_sets ? fft_xa0_enable : offset_xa0_enable),
-    .write      (fft_owns_sets ? fft_xa0_write : offset_xa0_write),
-    .address    (fft_owns_sets ? fft_xa0_address : offset_xa0_address),
-    .write_data (fft_owns_sets ? fft_xa0_write_data : offset_xa0_write_data),
+    .enable     (fft_owns_copies[0] ? fft_xa0_enable : offset_xa0_enable),
+    .write      (fft_owns_copies[0] ? fft_xa0_write : offset_xa0_write),
+    .address    (fft_owns_copies[0] ? fft_xa0_address : offset_xa0_address),
+    .write_data (xa0_write_data),
     .read_data  (xa0_read_data)
   );
 
   sram_256x128 u_ram_xa1 (
     .clk        (clk),
     .rst        (rst),
-    .enable     (fft_owns_sets ? fft_xa1_enable : offset_xa1_enable),
-    .write      (fft_owns_sets ? fft_xa1_write : offset_xa1_write),
-    .address    (fft_owns_sets ? fft_xa1_address : offset_xa1_address),
-    .write_data (fft_owns_sets ? fft_xa1_write_data : offset_xa1_write_data),
+    .enable     (fft_owns_copies[1] ? fft_xa1_enable : offset_xa1_enable),
+    .write      (fft_owns_copies[1] ? fft_xa1_write : offset_xa1_write),
+    .address    (fft_owns_copies[1] ? fft_xa1_address : offset_xa1_address),
+    .write_data (xa1_write_data),
     .read_data  (xa1_read_data)
   );
 
@@ -480,9 +493,9 @@ module ftm_engine #(
   sram_256x128 u_ram_xb0 (
     .clk        (clk),
     .rst        (rst),
-    .enable     (fft_owns_sets ? fft_xb0_enable : search_xb0_enable),
-    .write      (fft_owns_sets & fft_xb0_write),
-    .address    (fft_owns_sets ? fft_xb0_address : search_xb0_address),
+    .enable     (fft_owns_copies[2] ? fft_xb0_enable : search_xb0_enable),
+    .write      (fft_owns_copies[2] & fft_xb0_write),
+    .address    (fft_owns_copies[2] ? fft_xb0_address : search_xb0_address),
     .write_data (fft_xb0_write_data),
     .read_data  (xb0_read_data)
   );
@@ -490,9 +503,9 @@ module ftm_engine #(
   sram_256x128 u_ram_xb1 (
     .clk        (clk),
     .rst        (rst),
-    .enable     (fft_owns_sets ? fft_xb1_enable : search_xb1_enable),
-    .write      (fft_owns_sets & fft_xb1_write),
-    .address    (fft_owns_sets ? fft_xb1_address : search_xb1_address),
+    .enable     (fft_owns_copies[3] ? fft_xb1_enable : search_xb1_enable),
+    .write      (fft_owns_copies[3] & fft_xb1_write),
+    .address    (fft_owns_copies[3] ? fft_xb1_address : search_xb1_address),
     .write_data (fft_xb1_write_data),
     .read_data  (xb1_read_data)
   );

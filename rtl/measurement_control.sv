@@ -41,6 +41,7 @@ module measurement_control (
 
   output logic        ingress_owns_ing,
   output logic        fft_owns_sets,
+  output logic [11:0] fft_owns_copies,
 
   output logic        status_send,
   output logic [15:0] frame_count,
@@ -209,6 +210,28 @@ module measurement_control (
   // SRAM ownership
   assign ingress_owns_ing = (state == IDLE) || (state == INGRESS) || (state == SETTLE);
   assign fft_owns_sets = (state == FFT_FIRST) || (state == FFT_SECOND);
+
+  // Ownership copies
+  // Bits 3:0 select the controls of xa0, xa1, xb0 and xb1, bits 7:4 and 11:8
+  // the 32-bit slices of the xa0 and xa1 write data. Every bit takes at each
+  // edge the value that fft_owns_sets takes at that edge.
+  // keep, or synthesis merges the copies back into one flop
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      fft_owns_copies <= '0;
+    end else begin
+      fft_owns_copies <= '0;
+      if (fft_owns_sets && !fft_done) begin
+        fft_owns_copies <= '1;
+      end
+      if (state == PASS2_FIRST && pass2_done) begin
+        fft_owns_copies <= '1;
+      end
+      if (state == SEARCH_FIRST && two_chains && (!search_pending || search_done) && (!pass2_pending || pass2_done)) begin
+        fft_owns_copies <= '1;
+      end
+    end
+  end
 
   // Status counters
   always_ff @(posedge clk) begin

@@ -129,15 +129,11 @@ module offset_sequencer (
 
   logic       tone_valid;
   logic       tone_rotate;
-  logic       tone_chain;
-  logic [1:0] tone_lane;
   logic       tone_first;
   logic       tone_last;
 
   assign tone_valid = wait_valid[READ_LATENCY-1];
   assign tone_rotate = wait_rotate[READ_LATENCY-1];
-  assign tone_chain = wait_chain[READ_LATENCY-1];
-  assign tone_lane = wait_lane[READ_LATENCY-1];
   assign tone_first = wait_first[READ_LATENCY-1];
   assign tone_last = wait_last[READ_LATENCY-1];
 
@@ -204,6 +200,30 @@ module offset_sequencer (
     end
   end
 
+  // Read data selects
+  // The last stage of the chain and lane tags is copied, once for each 32-bit
+  // lane of the read words and once for each 16-bit half of the tone, to keep
+  // each select's fanout short and next to its slice. The copies stand in for
+  // the last stage of wait_chain and wait_lane, which is left unread.
+  logic [3:0]      chain_copy;
+  logic [1:0][1:0] lane_copy;
+
+  // Kept apart so each copy drives its own slice. Each copy is a block of
+  // its own, because synthesis would shrink a vector of equal bits to one.
+  for (genvar s = 0; s < 4; s++) begin : g_chain_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      chain_copy[s] <= wait_chain[READ_LATENCY-2];
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_lane_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_copy[h] <= wait_lane[READ_LATENCY-2];
+    end
+  end
+
   // CORDIC input
   logic [127:0] tone_word;
   logic [31:0]  tone_part;
@@ -214,8 +234,13 @@ module offset_sequencer (
   logic [15:0]  cordic_angle;
   logic [1:0]   cordic_tag;
 
-  assign tone_word = tone_chain ? ing1_read_data : ing0_read_data;
-  assign tone_part = tone_word[32*tone_lane +: 32];
+  for (genvar s = 0; s < 4; s++) begin : g_tone_word
+    assign tone_word[32*s +: 32] = chain_copy[s] ? ing1_read_data[32*s +: 32] : ing0_read_data[32*s +: 32];
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_tone_part
+    assign tone_part[16*h +: 16] = tone_word[32*lane_copy[h] + 16*h +: 16];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

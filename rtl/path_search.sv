@@ -59,7 +59,8 @@ module path_search (
   logic [MERGE_STAGE:0] tag_valid;
   logic [MERGE_STAGE:0] tag_last;
   logic [POWER_STAGE:0][10:0] tag_tap;
-  logic [DATA_STAGE:0]  tag_bank;
+  logic [DATA_STAGE-1:0] tag_bank;
+  logic [3:0]           bank_copy;
 
   logic scan_phase;
   logic cross_phase;
@@ -108,10 +109,21 @@ module path_search (
 
   always_ff @(posedge clk) begin
     tag_last <= {tag_last[MERGE_STAGE-1:0], read_last};
-    tag_bank <= {tag_bank[DATA_STAGE-1:0], read_bank};
+    tag_bank <= {tag_bank[DATA_STAGE-2:0], read_bank};
     tag_tap[0] <= read_tap;
     for (int k = 1; k <= POWER_STAGE; k++) begin
       tag_tap[k] <= tag_tap[k - 1];
+    end
+  end
+
+  // The data stage of the bank tag has a copy for each 32-bit slice of the
+  // read word. The copies are kept apart so each drives its own slice, and
+  // each is a block of its own, because synthesis would shrink a vector of
+  // equal bits to one.
+  for (genvar s = 0; s < 4; s++) begin : g_bank_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_copy[s] <= tag_bank[DATA_STAGE-1];
     end
   end
 
@@ -140,7 +152,9 @@ module path_search (
   logic [7:0][31:0] square;
   logic [3:0][31:0] power;
 
-  assign read_word = tag_bank[DATA_STAGE] ? xb1_read_data : xb0_read_data;
+  for (genvar s = 0; s < 4; s++) begin : g_read_word
+    assign read_word[32*s +: 32] = bank_copy[s] ? xb1_read_data[32*s +: 32] : xb0_read_data[32*s +: 32];
+  end
 
   for (genvar k = 0; k < 8; k++) begin : g_square
     logic [15:0] part;

@@ -34,6 +34,7 @@ module tb_measurement_control;
   logic        result_discard;
   logic        ingress_owns_ing;
   logic        fft_owns_sets;
+  logic [11:0] fft_owns_copies;
   logic        status_send;
   logic [15:0] frame_count;
   logic [15:0] last_flags;
@@ -196,6 +197,9 @@ module tb_measurement_control;
       end
       if ((start_pass2 || search_start || pass2_busy || search_busy) && fft_owns_sets) begin
         fail("transform owns the sets during pass 2 or a search");
+      end
+      if (fft_owns_copies !== {12{fft_owns_sets}}) begin
+        fail($sformatf("ownership copies %b differ from %b", fft_owns_copies, fft_owns_sets));
       end
 
       // the next step follows its last done within a few cycles
