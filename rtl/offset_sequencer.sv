@@ -94,8 +94,8 @@ module offset_sequencer (
   // (packed, so that synthesis keeps them as registers and infers no memory)
   logic [READ_LATENCY-1:0]      wait_valid;
   logic [READ_LATENCY-1:0]      wait_rotate;
-  logic [READ_LATENCY-1:0]      wait_chain;
-  logic [READ_LATENCY-1:0][1:0] wait_lane;
+  logic [READ_LATENCY-2:0]      wait_chain;
+  logic [READ_LATENCY-2:0][1:0] wait_lane;
   logic [READ_LATENCY-1:0]      wait_first;
   logic [READ_LATENCY-1:0]      wait_last;
 
@@ -120,10 +120,12 @@ module offset_sequencer (
     wait_last[0] <= issue_last;
     for (int k = 1; k < READ_LATENCY; k++) begin
       wait_rotate[k] <= wait_rotate[k-1];
-      wait_chain[k] <= wait_chain[k-1];
-      wait_lane[k] <= wait_lane[k-1];
       wait_first[k] <= wait_first[k-1];
       wait_last[k] <= wait_last[k-1];
+    end
+    for (int k = 1; k < READ_LATENCY - 1; k++) begin
+      wait_chain[k] <= wait_chain[k-1];
+      wait_lane[k] <= wait_lane[k-1];
     end
   end
 
@@ -203,8 +205,7 @@ module offset_sequencer (
   // Read data selects
   // The last stage of the chain and lane tags is copied, once for each 32-bit
   // lane of the read words and once for each 16-bit half of the tone, to keep
-  // each select's fanout short and next to its slice. The copies stand in for
-  // the last stage of wait_chain and wait_lane, which is left unread.
+  // each select's fanout short and next to its slice.
   logic [3:0]      chain_copy;
   logic [1:0][1:0] lane_copy;
 

@@ -9,6 +9,17 @@ failed=0
 for folder in "$here"/*/; do
   name=$(basename "$folder")
 
+  # A folder with its own driver proves its units and refutes its broken
+  # mutations itself.
+  if [ -x "$folder/prove.sh" ]; then
+    if "$folder/prove.sh"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+    continue
+  fi
+
   if "$here/prove.sh" "$name"; then
     passed=$((passed + 1))
   else
