@@ -1,18 +1,33 @@
 # Mutant proofs
 
-Four mutants of the sign-off's draw survive every bench run, because
+Five mutants of the sign-off's draw survive every bench run, because
 nothing outside their unit can see the change. Each folder here proves one
-of them equal to the original unit at the unit's ports, for every input
+mutant equal to the original unit at the unit's ports, for every input
 sequence from reset, with the unit's neighbours held to what they actually
-do. For survivor 0 the write pin of XA1 is compared only while XA1 is
-enabled, since the SRAM wrapper ignores it otherwise.
+do. The survivor numbers are those of the draw on the RTL of commit 04f4437.
 
 | Folder | Survivor | Unit |
 |---|---|---|
-| `xa1_write` | 0, `stage[0]` stuck at 1 in the write of bank XA1 | `fft_sequencer` at one butterfly |
+| `place_lane` | 3, copy 7 of `place_lane` (lane 3 of bank 1) stuck at 1 | `fft_sequencer` at one butterfly |
+| `peak_before` | 4, bit 0 of `peak_before` stuck at 1 on its hold path | `path_search` |
 | `hold_count` | 92, bit 0 of `hold_count - 2'd1` stuck at 0 | `reset_synchronizer` |
 | `pass_slope` | 94, `start_pass2` stuck at 1 at the slope register | `offset_sequencer` |
 | `magnitude` | 99, the idle test inverted at the magnitude register | `parabolic_interpolator` |
+| `xa1_write` | none, `request_odd[1]` stuck at 1 in the write of bank XA1 | `fft_sequencer` at one butterfly |
+
+The draw no longer picks the mutant of `xa1_write`. It was survivor 0
+while the write of XA1 read `stage[0]`, and that expression now reads
+`request_odd[1]`, the copy of the stage parity that drives XA1. We keep the
+proof because it states a real property of the sequencer. The write pin of
+XA1 may follow every write request, because in even stages XA1 is enabled
+only for reads, which never fall in the cycle of a write request, and the
+SRAM wrapper ignores the pin while XA1 is not enabled.
+
+Two proofs compare a port only in some cycles, each time because the SRAM
+wrapper behind it provably ignores it otherwise. In `xa1_write` the write
+pin of XA1 is compared only while XA1 is enabled. In `place_lane` bits
+127:96 of the XA1 and XB1 write data are compared only while that SRAM is
+enabled for a write.
 
 ## How a proof runs
 
@@ -36,7 +51,8 @@ reset synchronizer goes through `abc pdr` as it is. The larger units use
 k-induction (`smtbmc yices`), which needs the state to be tied down, so
 these miters also assert that every register outside the mutated cone
 matches its twin (`equal_state_asserted.svh`, generated). A folder's
-`diverging` file names the registers that may differ.
+`diverging` file names the registers that may differ, with every other
+name of their bits.
 
 Where the equality needs a fact about a neighbour or a deeper invariant of
 the unit, the miter assumes it and a lemma in the same folder proves it
@@ -45,15 +61,45 @@ the unit, the miter assumes it and a lemma in the same folder proves it
 `estimate_ingress`, because the frame's configuration is latched there at
 the edge that accepts the first beat. The estimate stream and the core's
 configuration copy are free, so these lemmas need no assumption about when
-the configuration may change. In `xa1_write` the datapath is
-matched by Yosys's `equiv_simple` and `equiv_induct` beforehand (`matching`
-gives the parameters), because the SMT solver can't show two copies of the
-butterfly multipliers equal in reasonable time. The miter then assumes that
-match, and the script checks that every register it assumes equal was
-matched there.
+the configuration may change.
 
-A proof passes only when every step reports PASS. A counterexample, a
-failed induction, a time-out or a tool that can't run fails the script.
+In `xa1_write` and `place_lane` the datapath is matched by Yosys's
+`equiv_simple` and `equiv_induct` beforehand (`matching` gives the
+parameters), because the SMT solver can't show two copies of the butterfly
+multipliers equal in reasonable time. The miter then assumes that match,
+and the script checks that every register it assumes equal was matched
+there.
+
+## The place copy of lane 3 of bank 1
+
+The sequencer holds eight copies of its place control, one for each 32-bit
+lane of the two result words, and each copy is `token_valid[9]` in the
+original. The draw's netlist ties the input of the copy that feeds lane 3
+of bank 1 (`place_lane[1][3]`, bits 127:96 of `bank1_write_data`) to 1. The
+mutant therefore loads that lane in every cycle after reset in which the
+crossbar routes a butterfly result there, also when no token is at the
+place stage.
+
+The four groups of a pair reach the place stage in four cycles in a row,
+with one swap and one span, and between them they place every lane of both
+banks exactly once. The last group requests the write. Whatever the mutant
+put into the lane in an idle cycle before the pair is therefore overwritten
+by the pair's own result before the write is presented. A stage ends only
+with the write of its last pair and an empty token line, and the spans
+change only then, so this holds across stage starts and ends as well.
+
+In cycles without a write the lane does differ at the ports. The SRAM
+wrapper registers the write data beside its enable and write pins, and the
+kit's macro model stores `wd_in` only on an edge with `ce_in` and `we_in`
+high. `lemma_write_data` proves that the wrapper's macro pins agree on
+those edges, and its read data in every cycle, when the write data is free
+in every cycle without a write request. In the engine the XB1 wrapper takes
+its write pin as `fft_owns_copies[3] & fft_xb1_write`. The XA1 wrapper
+takes its pins and its write data slices through other bits of
+`fft_owns_copies`, which the `measurement_control` proof in
+`register_copies` shows equal to one another in every cycle after reset.
+Neither wrapper therefore sees the sequencer's write data in any other
+cycle.
 
 ## Running
 
@@ -63,5 +109,7 @@ failed induction, a time-out or a tool that can't run fails the script.
 
 `run.sh` also applies each folder's `broken.diff`, a mutation that does
 change the ports, and passes only if every proof refutes it. Outputs and
-counterexample traces go to `build/formal/NAME`. The results are recorded
-in the run record on the mutant proofs in `runs/`.
+counterexample traces go to `build/formal/NAME`. A folder with its own
+`prove.sh` (`register_copies`, which proves the register copies equal to
+release 1.0 and has its own README) is run through that script instead. The
+results are recorded in the run records on the mutant proofs in `runs/`.
