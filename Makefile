@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global-place place cts route eco recover final check early ci-flow ci ci-function ci-layout model-tests signoff own-checks pictures views clean FORCE
+.PHONY: all synth floorplan global-place place cts route eco recover fill final check early ci-flow ci ci-function ci-layout model-tests signoff own-checks pictures views clean FORCE
 all: place
 
 # synthesis
@@ -116,42 +116,82 @@ $(OUT)/cts.odb: $(OUT)/.cts.stamp
 	cp $(RESULTS)/4_cts.sdc $(OUT)/cts.sdc
 	cp $(RESULTS)/4_cts.odb $@
 
-# routing and fill
+# routing
+# The route stage stops after detailed routing, so that the ECO can still place hold buffers.
+# Fill and decap go in at the fill stage, after the leakage recovery.
 route: $(OUT)/route.odb
 
+ROUTE_STEPS = do-5_1_grt do-5_2_route do-5_route.sdc
+
 $(OUT)/.route.stamp: $(OUT)/cts.odb FORCE
-	$(call stamp,$(COMMON_INPUTS) flow/route.mk $(OUT)/cts.odb,$(DONT_USE))
+	$(call stamp,$(COMMON_INPUTS) flow/route.mk $(OUT)/cts.odb,$(DONT_USE) $(ROUTE_STEPS))
 
 $(OUT)/route.odb: $(OUT)/.route.stamp
 	cp $(OUT)/cts.odb $(RESULTS)/4_cts.odb
 	cp $(OUT)/cts.sdc $(RESULTS)/4_cts.sdc
-	$(ORFS) do-route
+	$(ORFS) $(ROUTE_STEPS)
 	cp $(RESULTS)/5_route.sdc $(OUT)/route.sdc
-	cp $(RESULTS)/5_route.odb $@
+	cp $(RESULTS)/5_2_route.odb $@
 
 # ECO on the routed database
+# Each mode and corner is timed alone before and after the repair, as sign-off times them. The
+# repair holds both modes in one session, the detailed router runs in the next, and the database
+# is kept only if every check is met.
 eco: $(OUT)/eco.odb
 
+include flow/eco.mk
+ECO_INPUTS = constraints/shift.sdc flow/eco.mk flow/extract.tcl flow/eco.tcl
+# A margin given on the command line counts too.
+ECO_SETTINGS = $(if $(FTM_ECO_HOLD_MARGIN),FTM_ECO_HOLD_MARGIN=$(FTM_ECO_HOLD_MARGIN))
+
 $(OUT)/.eco.stamp: $(OUT)/route.odb FORCE
-	$(call stamp,$(COMMON_INPUTS) flow/extract.tcl flow/eco.tcl $(OUT)/route.odb,$(DONT_USE))
+	$(call stamp,$(COMMON_INPUTS) $(ECO_INPUTS) $(OUT)/route.odb,$(DONT_USE) $(ECO_SETTINGS))
 
 ECO_ENV = $(CHECK_ENV) FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_DONT_USE="$(DONT_USE)" \
-  FTM_ODB_IN=$(OUT)/route.odb FTM_SPEF=$(OUT)/route.spef
+  FTM_REPORT=$(OUT)/eco.rpt
+
+# $(1) before or check (only a check fails on a miss), $(2) database, $(3) parasitics, $(4) its name in the report
+define eco_timing
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    libs="$(call ORFS_VAR,SLOW_LIB_FILES)"; \
+	    if [ $$corner = FF ]; then libs="$(call ORFS_VAR,FAST_LIB_FILES)"; fi; \
+	    $(ECO_ENV) FTM_STEP=$(1) FTM_ODB_IN=$(2) FTM_SPEF=$(3) FTM_LABEL=$(4) FTM_MODE=$$mode \
+	      FTM_SDC=$(ROOT)/constraints/$$mode.sdc FTM_CORNER=$$corner FTM_LIBS="$$libs" \
+	      $(OPENROAD) flow/eco.tcl >> $(OUT)/eco_timing.log 2>&1 || status=1; \
+	  done; \
+	done; \
+	if [ $$status != 0 ]; then rm -f $@.new; cat $(OUT)/eco.rpt; tail -20 $(OUT)/eco_timing.log; exit 1; fi
+endef
 
 $(OUT)/eco.odb: $(OUT)/.eco.stamp
-	$(ECO_ENV) $(OPENROAD) flow/extract.tcl > $(OUT)/extract.log 2>&1 || { tail -20 $(OUT)/extract.log; exit 1; }
-	$(ECO_ENV) FTM_ODB_OUT=$@.new FTM_REPORT=$(OUT)/eco.rpt \
+	rm -f $@ $@.new $(OUT)/eco_placed.odb $(OUT)/eco.spef $(OUT)/eco.rpt $(OUT)/eco_timing.log
+	FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_ODB_IN=$(OUT)/route.odb FTM_SPEF=$(OUT)/route.spef \
+	  $(OPENROAD) flow/extract.tcl > $(OUT)/extract.log 2>&1 || { tail -20 $(OUT)/extract.log; exit 1; }
+	printf 'Worst slack of each mode and corner, each timed alone, ps\n%-8s %-8s %-10s %10s %10s\n' \
+	  mode corner database setup hold > $(OUT)/eco.rpt
+	$(call eco_timing,before,$(OUT)/route.odb,$(OUT)/route.spef,routed)
+	$(ECO_ENV) FTM_STEP=repair FTM_ODB_IN=$(OUT)/route.odb FTM_SPEF=$(OUT)/route.spef FTM_ODB_OUT=$(OUT)/eco_placed.odb \
+	  FTM_ECO_HOLD_MARGIN=$(FTM_ECO_HOLD_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
+	$(ECO_ENV) FTM_STEP=route FTM_ODB_IN=$(OUT)/eco_placed.odb FTM_ODB_OUT=$@.new FTM_DRC_REPORT=$(OUT)/eco_drc.rpt \
+	  $(OPENROAD) flow/eco.tcl > $(OUT)/eco_route.log 2>&1 || { rm -f $@.new; tail -20 $(OUT)/eco_route.log; exit 1; }
+	FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_ODB_IN=$@.new FTM_SPEF=$(OUT)/eco.spef \
+	  $(OPENROAD) flow/extract.tcl >> $(OUT)/extract.log 2>&1 || { rm -f $@.new; tail -20 $(OUT)/extract.log; exit 1; }
+	printf '\nAfter the ECO, extracted again\n' >> $(OUT)/eco.rpt
+	$(call eco_timing,check,$@.new,$(OUT)/eco.spef,eco)
 	mv $@.new $@
 	cat $(OUT)/eco.rpt
 
 # leakage recovery by Vt swaps on the closed block
+# A swap keeps every wire, so the ECO's parasitics still hold.
 recover: $(OUT)/recover.odb
 
 $(OUT)/.recover.stamp: $(OUT)/eco.odb FORCE
-	$(call stamp,$(COMMON_INPUTS) constraints/shift.sdc flow/recover.tcl $(OUT)/eco.odb $(OUT)/route.spef,$(DONT_USE))
+	$(call stamp,$(COMMON_INPUTS) constraints/shift.sdc flow/recover.tcl $(OUT)/eco.odb $(OUT)/eco.spef,$(DONT_USE))
 
-RECOVER_ENV = $(CHECK_ENV) FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_SPEF=$(OUT)/route.spef \
+RECOVER_ENV = $(CHECK_ENV) FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_SPEF=$(OUT)/eco.spef \
   FTM_REPORT=$(OUT)/recover.rpt
 TYPICAL_LIBS = $(call ORFS_VAR,TC_NLDM_LIB_FILES) $(call ORFS_VAR,FTM_RAM_LIB)
 
@@ -178,14 +218,26 @@ $(OUT)/recover.odb: $(OUT)/.recover.stamp
 	cat $(OUT)/recover.rpt; \
 	if [ $$status != 0 ]; then rm -f $@; tail -20 $(OUT)/recover.log; exit 1; fi
 
+# fill and decap on the recovered block
+fill: $(OUT)/fill.odb
+
+$(OUT)/.fill.stamp: $(OUT)/recover.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) $(OUT)/recover.odb,$(DONT_USE))
+
+$(OUT)/fill.odb: $(OUT)/.fill.stamp
+	cp $(OUT)/recover.odb $(RESULTS)/5_2_route.odb
+	cp $(OUT)/route.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_3_fillcell
+	cp $(RESULTS)/5_3_fillcell.odb $@
+
 # final database, netlist and GDS
 final: $(OUT)/final.gds
 
-$(OUT)/.final.stamp: $(OUT)/recover.odb FORCE
-	$(call stamp,$(COMMON_INPUTS) flow/route.mk flow/final_pre.tcl $(OUT)/recover.odb,$(DONT_USE))
+$(OUT)/.final.stamp: $(OUT)/fill.odb FORCE
+	$(call stamp,$(COMMON_INPUTS) flow/route.mk flow/final_pre.tcl $(OUT)/fill.odb,$(DONT_USE))
 
 $(OUT)/final.gds: $(OUT)/.final.stamp
-	cp $(OUT)/recover.odb $(RESULTS)/5_route.odb
+	cp $(OUT)/fill.odb $(RESULTS)/5_route.odb
 	cp $(OUT)/route.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(OUT)/final.odb

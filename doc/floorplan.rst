@@ -267,13 +267,78 @@ registers. After the tree the scan chains are put in tree order (see Scan), and
 each SRAM is clocked from a node of its clock's register tree that runs ahead of
 its input registers, as derived below. The constraints are then read again,
 since the port budgets count from the mean clock arrival at the registers. Setup
-is repaired first and hold after it, with a hold margin of 20 ps. Hold repair
+is repaired first, to a margin of 10 ps, and hold after it, to a margin of 5 ps
+(see Repair margins). Hold repair
 alone may use the RVT delay cells HB1xp67 to HB4xp67, which the platform's
 ``*xp*`` pattern bars everywhere else. At the fast corner an HB4xp67 gives about
 35 ps into a light load where a BUFx2 gives 14 ps, for 1.4 times the area.
 
 The clock gates are the RTL's ICGx1 cells. Their SE pin takes ``scan_enable``,
 so that shift clocks every gated register.
+
+Repair margins
+--------------
+
+The tree stage repairs with slacks that it estimates from the placement, and
+global routing repairs again with its own estimate. Routing then moves each
+endpoint's slack by a small amount in either direction. Hold that routing
+breaks is mended after routing by the ECO, which can place delay cells on the
+routed block (see ECO). The tree stage's hold margin only has to keep that
+work small, and every picosecond of it costs buffers. A QN-to-SI link between
+two flops on one leaf has about 15 ps of hold slack at FF, so a margin of
+20 ps put a buffer on nearly every such link (3,336 of the fourth pass's 3,585
+hold buffers).
+
+We measured the change from the tree stage to the routed block on the fourth
+pass, endpoint by endpoint, with ``scripts/hold_slacks.tcl`` (the tree's
+placement estimate against the extracted routed block, each mode with its own
+SDC at FF) and ``scripts/hold_difference.py``. Of the 12,033 endpoints below
+60 ps in ``func``, the difference (routed minus tree) has these quantiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Least
+     - 0.1%
+     - 1%
+     - 5%
+     - Median
+     - 95%
+   * - SI of a scan flop
+     - 5,721
+     - -24.8
+     - -19.0
+     - -4.6
+     - -1.6
+     - -0.1
+     - +1.7
+   * - D of a flop
+     - 6,295
+     - -16.9
+     - -8.7
+     - -5.2
+     - -2.4
+     - +0.1
+     - +3.2
+
+``shift`` gives the same figures within 0.2 ps. An endpoint that the tree
+stage leaves at its margin :math:`M` keeps positive hold after routing unless
+routing costs it more than :math:`M`, so we take :math:`M` = 5 ps, the 1%
+point of both kinds. On the RTL with register copies the tree stage then
+placed 115 hold buffers. Moving each of its endpoints by the fourth pass's
+differences of its kind predicts about 13 endpoints below the ECO's 3 ps
+target after routing in each mode. Nearly all scan links lie well above the
+margin (their 1% point at the tree is 13.3 ps), so the count barely depends
+on :math:`M` between 0 and 10 ps. It comes from the few links that routing
+costs 10 to 25 ps, which no margin short of 25 ps would cover.
+
+Setup moves the other way on average, but not on the paths that matter. On
+the fourth pass the worst routed path had 38 ps at the tree and -30.6 ps after
+routing, on the long wire of a select with 132 loads. The tree stage and
+global routing therefore repair setup to a margin of 10 ps, so that the
+routed block starts the ECO with margin to spare.
 
 SRAM clock offset
 -----------------
@@ -352,8 +417,9 @@ the net that held its new predecessor's old successor, so that no repair buffer
 loses its load and no net gains one. On the third pass's placement this raised
 the links within one leaf net from 3,786 to 7,227 of 8,345, and cut the hold
 buffers on scan inputs from 4,511 to 3,287. Shift hold is set less by skew than
-by the flop itself. A link within one leaf has only about 15 ps of hold slack at
-FF against the 20 ps margin, so two links in five still take a buffer.
+by the flop itself. A link within one leaf has about 15 ps of hold slack at
+FF, which the tree stage's 5 ps margin leaves alone. With the 20 ps margin of
+the fourth pass, nearly every such link took a buffer.
 
 No chain ends on the first stage of a synchroniser, since its output would then
 reach a port. A first stage is a register named ``first_stage`` (or
@@ -365,18 +431,38 @@ from ``rst_n`` or ``ring_rst_n``, counts as one too.
 ECO
 ---
 
-After routing, ``make eco`` extracts the routed database in a session of its
-own (``flow/extract.tcl``), because extracting in the session that writes the
-database dropped the router's patches. ``flow/eco.tcl`` then times both
-corners on that SPEF and mends setup misses by Vt swaps alone: a cell on the
-worst failing path moves one Vt faster, the swap that gains the endpoint most
-first, until no setup path fails. The swaps use odb's ``swapMaster``, because
-the resizer drives the incremental global router, which took the wires off
-every net it touched. The three flavours share their cell layouts apart from
-the implant, so the wires stay as routed and only the GDS changes. A miss that
-swaps can't mend, or any hold miss, stops the stage with an error, because new
-buffers need a new detailed route. ``eco.rpt`` in the build folder lists the
-swaps and the worst slacks before and after.
+The route stage stops after detailed routing, without fill or decap, so that
+the ECO can still place cells. ``make eco`` first extracts the routed
+database in a session of its own (``flow/extract.tcl``), because extracting
+in the session that writes a database dropped the router's patches. Each
+mode is then timed alone with its own SDC at SS and at FF on that SPEF, as
+sign-off times it, and the four worst slacks go to ``eco.rpt``.
+
+The repair itself holds both modes in one session, each at both corners.
+Setup misses at SS are mended by Vt swaps alone: a cell on the worst failing
+path moves one Vt faster, the swap that gains the endpoint most first. The
+flavours share their layouts apart from the implant, so no wire changes.
+Hold at FF is then brought to ``FTM_ECO_HOLD_MARGIN`` (3 ps, ``flow/eco.mk``)
+in both modes, first by the same kind of swap the other way: a cell on the
+data path of a miss moves one Vt slower, the swap that gains the endpoint
+most first, while every path through the cell keeps 5 ps of setup. Swaps
+come before the incremental global router is started, which would take the
+wires off the nets of every swapped cell. An endpoint that swaps can't bring
+to the margin gets an HB delay cell in front of its pin, the smallest that
+reaches the margin, or a short chain of them. A cell is kept only while the
+endpoint keeps 5 ps of setup in both modes. The margin
+covers the new cells' wires, which are timed without parasitics until the
+block is extracted again. The new cells are legalized with every other cell
+locked, and the detailed router, in a session of its own, routes only the
+nets that the repair touched, whose wires are taken off first. It still
+reads the whole block and needs about 22 GB, however few the nets, and it
+does not run when no cell was added. Where the router stops with
+DRT-1231 on a pin of a net that was not touched, that net loses its wires
+too and the router runs again. The block is then extracted again and each
+mode timed alone once more, and the stage fails on any setup or hold miss
+in either mode, on a router marker, or on a net left without wires. The
+resizer names the delay cells ``eco_holdN``, and ``scripts/hold_buffers.tcl``
+counts them with the tree stage's ``holdN``.
 
 Leakage recovery
 ----------------

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set class ties
   } elseif {[regexp {^(clkbuf|clkload|clknet|cts|delaybuf|sram_branch_buffer_|sram_clock_buffer_)} $name]} {
     set class clock_tree
-  } elseif {[regexp {^hold[0-9]} $name]} {
+  } elseif {[regexp {^(eco_)?hold[0-9]} $name]} {
     set class hold_buffers
   } elseif {[regexp {^(place|wire|input|output|rebuffer|split|max_length|load_slew|repair|gate_clone|eco)[0-9_]} $name]} {
     set class repair_buffers

@@ -7,9 +7,9 @@ if {![info exists ::env(FTM_ODB)] || $::env(FTM_ODB) eq ""} {
 read_db $::env(FTM_ODB)
 set block [ord::get_db_block]
 
-# The resizer names its hold buffers holdN. A chain of them ends on the pins it was built for,
-# sometimes through a repair buffer or an inverter, which are followed too.
-proc is_hold {inst} { regexp {^hold[0-9]+$} [$inst getName] }
+# The resizer names its hold buffers holdN, and the ECO its own eco_holdN. A chain of them ends on
+# the pins it was built for, sometimes through a repair buffer or an inverter, which are followed too.
+proc is_hold {inst} { regexp {^(eco_)?hold[0-9]+$} [$inst getName] }
 proc passes {inst} { expr {[is_hold $inst] || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} }
 
 proc endpoint_class {iterm} {
