@@ -2037,35 +2037,35 @@ MACRO ftm_engine
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER LVTP ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER RVTN ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER RVTP ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER SLVTN ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER SLVTP ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M1 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M2 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M3 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M4 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M5 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M6 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M7 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M8 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
     LAYER M9 ;
-     RECT  0 0.037 211.14 152.01 ;
+     RECT  0 0.103 211.14 152.01 ;
   END
 END ftm_engine
 END LIBRARY
