@@ -130,6 +130,42 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,532
+   * - fourth pass rebuilt from release 1.0, for the comparisons of the fifth
+     - 548503f
+     - detailed routing
+     - -30.6
+     -
+     - +14.6
+     - 0 (global route)
+     - 0 router
+     -
+   * - fifth pass, tree stage with margins of 5 ps hold and 10 ps setup
+     - a94a5bc
+     - clock tree and its repair
+     - +10.6 (estimate)
+     - 0
+     - +4.9 (estimate)
+     -
+     -
+     -
+   * - fifth pass, routed
+     - a94a5bc
+     - detailed routing
+     - +13.9
+     - 0
+     - -0.15
+     - 0 (global route)
+     - 0 router
+     -
+   * - fifth pass after the ECO and leakage recovery, whole sign-off run
+     - 3c73010
+     - GDS, whole sign-off run, not recorded (fails only record)
+     - +5.0
+     - 0
+     - +3.7
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,180
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the
