@@ -9,12 +9,16 @@ Signals route on M2 to M7 and the supply comes in on M9. The streams, the ring
 and the registers are described in the interface description, and this note
 gives what the chip team needs to place, supply, clock and time the block.
 
-The figures come from the fourth pass, the layout that is being signed off
-(run record "Fourth pass and the clean sign-off run"). It is built from the RTL
-of commit e33294b with the fixed pin plan, the SRAMs clocked ahead of their
-registers and leakage recovery. Its sign-off run passed every check apart from
-``record``, the comparison with the recorded figures, which failed because that
-run had not been recorded.
+The figures below come from the fourth pass, release 1.0 (run record
+"Fourth pass and the clean sign-off run"). It is built from the RTL of commit
+e33294b with the fixed pin plan, the SRAMs clocked ahead of their registers
+and leakage recovery. The committed views are now the fifth pass's, which
+has the same outline, pins and supply grid. Its own figures (setup +5.0 ps at
+SS, hold +3.7 ps at FF, clock skew 29 ps, insertion delay 314 ps at SS, port
+skew 15 ps, drop 1.38% on VDD and 2.19% on VSS) are in the run record
+"Fifth pass", and this note will take them in full from the recorded run of
+release 1.1. The port arc tables below have not been written again from the
+fifth pass's views.
 
 Views
 -----
@@ -54,7 +58,7 @@ corner in its own session. The LEF and both Liberty files are committed under
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - the constraints of the two modes
 
-The committed LEF and Liberty files are those of the fourth pass, identical to
+The committed LEF and Liberty files are those of the fifth pass, identical to
 the files in its build folder, and its sign-off run found that they match the
 build. No Liberty view is written for the shift mode.
 

@@ -11,7 +11,7 @@ the slow corner.
 
 ![Routed ftm_engine, M2 to M4](doc/pictures/layout.png)
 
-The routed block of the fourth pass (206.82 x 147.69 um core), lower signal
+The routed block of the fifth pass (206.82 x 147.69 um core), lower signal
 metals only. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east. The floorplan document shows the same block coloured by
@@ -19,133 +19,146 @@ unit.
 
 ## Targets
 
-The figures come from the clean run, `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone of commit 916700d, and from the recorded whole sign-off run
-on its build at commit 7c40a27 (`runs/10-fourth-pass.rst`, figures in
-`runs/signoff.csv`). Figures that cross an SRAM rest on its typical-only view
-and are estimates.
+The fifth pass is the layout of commit 3c73010, built stage by stage. Its
+figures come from a whole `make signoff` on that build, without `--record`
+(`runs/15-fifth-pass.rst`). That run is not the recorded clean run that a
+release needs, so the fifth pass is not yet signed off. Release 1.0's
+figures are its recorded run's (`runs/10-fourth-pass.rst`). Figures that
+cross an SRAM rest on its typical-only view and are estimates.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +2.3 ps func, +236 ps shift |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +19.2 ps func and shift |
-| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) |
-| Cells as placed | about 50,000 (an estimate) | 60,496 standard cells, 21% over: 51,667 logic, 1,560 clock tree, 3,585 hold buffers, 3,680 other repair buffers, 4 ties |
-| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 55.9%, die 32,095.4 um2 |
-| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 93.3%, LVT 3.6%, SLVT 3.1% of cells (92.0%, 5.3%, 2.7% of area) |
-| Leakage, before and after recovery | reported | SS 1.33 to 1.02 mW, TT 0.84 to 0.80 mW, 0.77 mW of it the SRAMs (estimate) |
-| Slew, capacitance, fanout | Liberty limits | met |
-| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 41 ps skew, 317 ps insertion, port skew 19 ps |
-| Power on the workload at TT | reported | 71.1 mW, 47.5 mW of it in the SRAMs (estimate) |
-| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.21% (estimate) |
-| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 |
-| DRC and LVS | no error beyond a stock block's | 0 and pass |
-| Testbench coverage | 90% lines and branches | 99.1% and 99.1% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 80% |
+| Target | Specification | Fifth pass | Release 1.0 |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +2.3 ps func, +236 ps shift |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +19.2 ps func and shift |
+| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) | 29,203 cycles |
+| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 60,496, 21% over (3,585 hold buffers) |
+| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 55.9%, die 32,095.4 um2 |
+| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | RVT 93.3%, LVT 3.6%, SLVT 3.1% |
+| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | SS 1.33 to 1.02 mW, TT 0.84 to 0.80 mW |
+| Slew, capacitance, fanout | Liberty limits | met | met |
+| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 41 ps, 317 ps, 19 ps |
+| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 71.1 mW |
+| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.21% |
+| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 |
+| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass |
+| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 80% |
 
 ## Status
 
-The clean run rebuilt every stage from a fresh clone of 916700d and
-ran the whole sign-off in both modes at SS, TT and FF, with the project's own
-scripts beside it. That one command ended in SIGNOFF FAIL, on
-`rebuilt` alone (28 checks passed), because the clone held the third pass's
-committed views, and on one own script, `scripts/cell_classes.tcl`, which
-knew no class for the SRAM clock branch buffers that the tree stage now adds.
-The views it wrote are byte for byte the fourth pass's, which commit 86676f1
-committed together with the mended script. A whole `signoff run --record` on
-the clean run's build at commit 7c40a27, whose flow inputs equal 916700d's,
-then gave **SIGNOFF PASS**: 29 checks passed and none failed (not applicable:
-frozen, antenna, levels, faults, and record, which was written). Its figures
-equal the fourth pass's run in every item but the simulator's run time. The
-project's own scripts passed on that build: the scan shift, four-state, Vt
-share and floorplan checks in the clean run, and the cell classes with the
-mended script.
+Release 1.0 is signed off. The fifth pass, which is to become release 1.1,
+passed every check of a whole sign-off run on its build but `record`, which
+compares with release 1.0's recorded figures and fails, as expected, on the
+4% smaller cell area and on 174 more excepted endpoints (the register copies
+with a synchronous reset, which the reset bound reaches in shift). The
+project's own scripts passed on the same block. The recorded clean run,
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of the fifth pass's
+commit, has not been made yet, and neither has the release run. Until then
+`record` stands in `signoff/pending`, and that row must go when the clean
+run writes the fifth pass's figures.
 
-The layout of the clean run is the fourth pass's, built stage by stage
-beforehand from the same flow inputs. The two runs gave the same clock tree
-database byte for byte, the same ECO swaps and the same views. On the fourth
-pass the whole run passed every check but `record`, which then still held
-the third pass's figures (`runs/10-fourth-pass.rst`).
+What changed since release 1.0:
 
-RTL freeze was declared again at commit e33294b, the last of the four fixes
-from the third design review (`doc/design_review.rst`). From it on, an RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit. The outline was frozen with it at 206.82 x 147.69 um.
-
-The block is built with one radix-2 butterfly a cycle (`BUTTERFLIES` = 1),
-the count whose size comes nearest the specification's estimate of about
-50,000 cells as placed. It is 10,496 cells (21%) over that estimate as a
-whole, and its 51,667 logic cells are 3% over it.
+- Register copies. Every register with more than 32 loads in the SRAM
+  interface of more than one SRAM now has registered copies, one per SRAM or
+  per slice of the data it selects (`scripts/register_fanout.tcl`,
+  `runs/13-register-copies.rst`). The largest such fanout fell from 727
+  loads to 84. The changed units are proved equal to release 1.0's at their
+  ports from reset (`tests/formal/register_copies`). The routed block met
+  setup at SS with +13.9 ps before the ECO, where release 1.0 missed by
+  30.6 ps, and the ECO made no setup swap.
+- Post-route hold ECO. The route stage stops after detailed routing and fill
+  goes in after the leakage recovery. The ECO times each mode with its own
+  SDC, mends hold misses by slower Vt swaps and then by delay cells, routes
+  only the nets it touched and extracts again (floorplan document, ECO).
+- Hold margin. The tree stage repairs hold to 5 ps instead of 20 ps, the 1%
+  point of the routed-minus-tree difference measured per endpoint on the
+  fourth pass (`runs/14-hold-margin.rst`, floorplan document, Repair
+  margins). The block carries 118 hold buffers against 3,585.
+- Excepted endpoints. `scripts/excepted_endpoints.tcl` lists them by
+  exception. The 40 added in release 1.0 are 20 registers of the third
+  review's fixes under the reset bound in shift (`runs/11-excepted-endpoints.rst`).
 
 Open items and known weaknesses:
 
-- Hold repair still inserts 3,585 hold buffers, against an aim of fewer than
-  2,000. The SRAM inputs need none since the SRAMs are clocked ahead of their
-  registers, but 3,336 remain on scan links, where a link between flops on
-  one leaf has about 15 ps of hold slack at FF against the flow's 20 ps
-  margin (`runs/08-hold-repair.rst`). We kept the margin, because the ECO
-  can't add buffers and routing cost some links up to 21 ps.
-- The routed block missed setup by 30.6 ps on one path, from
-  `u_fft_sequencer.stage[0]` through a BUFx24 with 132 loads and its long
-  wire into a register (`_99276_`), and the ECO mended it with two Vt swaps.
-  The cause, a high-fanout decode of the stage count, is not yet fixed in the
-  RTL or by a repair setting.
-- Six mutants of the draw survive every bench run, so the sign-off counts
-  them. Five are proved equivalent to their units, and one is caught by a
-  unit bench (table below).
+- The fifth pass is not signed off until the recorded clean run passes, and
+  release 1.1 waits on it.
+- Hold at FF is +3.7 ps at sign-off, near the ECO's 3 ps margin, as the
+  post-route ECO intends. A change in extraction between our ECO and
+  sign-off larger than that would show as a hold miss.
+- The first ECO attempt on the fifth pass, with delay cells only, stopped on
+  49 router markers between the clock root nets, which carry a double-spacing
+  rule, and the supply rails. The ECO now tries Vt swaps first, which mended
+  every endpoint here without routing, but a layout that needs delay cells
+  may meet those markers again. Their cause is not found.
+- The tree stage's 10 ps setup margin rests on one path of the fourth pass
+  that lost 68 ps from the tree to the routed block, not on a measured
+  distribution as the hold margin does.
+- The crossbar's per-lane place copies raised the fanout of the place group
+  (`token_group[9][0]`) to 51 loads, and `span_one`, `stage[0]`, `stage[1]`
+  and `stage[3]` keep 33 to 82 loads of row and lane arithmetic, which were
+  left without copies.
+- The integration notes still give the fourth pass's port arcs and clock
+  figures, with the fifth pass's main figures beside them. They are to be
+  written again from the recorded run of release 1.1.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
-- Setup at SS is +2.3 ps, below the 5 ps margin that the recovery stage keeps
-  on the paths it slows. The worst path came out of the ECO at that slack,
-  and recovery left its cells as they were.
+- The block is 14% over the specification's estimate of about 50,000 cells
+  as placed, with one butterfly (`BUTTERFLIES` = 1), the count that comes
+  nearest it. Its 52,329 logic cells are 5% over.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, flow, constraints and
-sign-off configuration are those of 916700d, its committed views are the
-clean run's, and the figures in this README are the recorded run's.
-`signoff run signoff/ftm_engine.toml --release` on the clean run's build,
-at 7c40a27 with the recorded figures, gave SIGNOFF PASS: 30 checks passed,
-`record` among them, and `signoff/pending` is empty. One step was not done exactly as the release asks: no single `make
-signoff` has run from a fresh clone of the release commit itself. The clean
-run at 916700d differs from it only in the committed views and one own
-script, and it rebuilt the fourth pass exactly.
+Release 1.0 is commit 548503f, tagged `v1.0`. Its RTL, flow, constraints and
+sign-off configuration are those of 916700d, and its committed views are
+the clean run's at that commit. `signoff run signoff/ftm_engine.toml
+--release` on the clean run's build, at 7c40a27 with the recorded figures,
+gave SIGNOFF PASS with nothing pending. No single `make signoff` of ours
+ran from a fresh clone of 548503f itself.
 
-To rebuild release 1.0, clone it at `v1.0`, link `build/` to an empty folder
-and run
+Release 1.1 is to be the fifth pass. To make it, clone the commit that
+holds the fifth pass's views (3c73010 or a later commit whose stage inputs
+and views equal it), link `build/` to an empty folder and run
 
     make signoff SIGNOFF_FLAGS=--record
     signoff run signoff/ftm_engine.toml --release
 
-The first took 139 minutes on eight threads in the clean run, with about
-23 GB at its peak in detailed routing.
+then commit `runs/signoff.csv` from the first and tag the commit that adds
+it. Either release is rebuilt the same way from its own commit. The flow
+took 139 minutes on eight threads for release 1.0 and needs about 24 GB at
+its peak in detailed routing. Stage by stage on eight threads, the fifth
+pass took 2.5 minutes in synthesis, 2.5 in the floorplan, 15 in placement, 4
+in the tree, 62 in routing, 4.5 in the ECO and 11 in recovery, fill, the
+final database and the views, and its whole sign-off run 10. Plan a release
+run for up to four hours, since a slower machine of the same kind can take
+that long.
 
 ## Own scripts and mutants
 
-The project's own scripts ran on the same block beside the sign-off command:
+The project's own scripts ran on the fifth pass beside the sign-off command:
 the scan shift simulation pushed a pattern through all eight chains (6 x
-1,168, 1,165 and 198 flops, `scripts/scan_shift.sh`), no control output was
+1,184, 1,180 and 198 flops, `scripts/scan_shift.sh`), no control output was
 unknown after reset in the four-state simulation (`scripts/four_state.sh`),
 the Vt shares were met (`scripts/vt_share.py`), the floorplan, pin plan and
 scan check passed 14 of 14 (`scripts/check_floorplan.tcl`), and the cell
 classes and hold buffers were counted (`scripts/cell_classes.tcl`,
 `scripts/hold_buffers.tcl`).
 
-The whole run's mutant draw left six mutants alive. `tests/formal/run.sh`
-proves five of them equal to the original unit at its ports, from reset and
-for every input sequence, and shows each proof refuting a mutation that does
-change the ports (10 passed, 0 failed, about 13 minutes,
-`runs/09-mutant-proofs.rst` and `runs/09-mutant-proofs-b.rst`). The sign-off's
-mutant check runs only the top-level bench and still counts them.
+The whole run's mutant draw on the fifth pass left four mutants alive, and
+a draw on 6516e98 left a fifth (`peak_before`). `tests/formal/run.sh` proves
+each of them equal to the original unit at its ports, from reset and for
+every input sequence, and shows each proof refuting a mutation that does
+change the ports. Its last run passed 13 of 13 in 11 minutes
+(`runs/12-mutant-proofs-c.rst`). The sign-off's mutant check runs only the
+top-level bench and still counts them.
 
 | Survivor | Settled by |
 |---|---|
-| `stage[0]` stuck at 1 in the write enable of bank XA1 (`fft_sequencer.sv`) | proof: the extra write bit falls only in cycles where XA1 is not enabled, and the SRAM wrapper ignores the pin then (abc pdr, Yosys equivalence, k-induction) |
+| one per-lane place copy held at 1 (`fft_sequencer.sv`) | proof: every lane of both banks is placed again by the four groups of a pair before its write, so the extra placement reaches only write data that the SRAM wrapper ignores, which a lemma proves (abc pdr, Yosys equivalence, k-induction) |
 | bit 0 of the ring reset's hold count stuck at 0 (`reset_synchronizer.sv`) | proof: bit 1 of the count, the only one that reaches the port close, runs the same from any common state (abc pdr) |
 | `start_pass2` stuck at 1 at the slope register (`offset_sequencer.sv`) | proof: the reloaded slope is equal whenever the angle steps, under measurement control's pass order, which a lemma with the ingress proves (abc pdr, k-induction) |
 | the interpolator's idle test inverted (`parabolic_interpolator.sv`) | proof: the magnitude is loaded a cycle later, from powers that the path search holds across that cycle (abc pdr, k-induction) |
-| bit 0 of `peak_before` stuck at 1 on its hold path (`path_search.sv`) | proof: the ten refine samples arrive back to back, and the last reloads `peak_before` in the cycle the interpolator takes it (k-induction) |
-| the `SEARCH_FIRST` case match stuck at 1 for `pass2_pending` (`measurement_control.sv`) | caught by the unit bench `tb_measurement_control`; in the engine, pass 2 of chain 1 ends 30 cycles before the shortest search of chain 0 (`tb_pass2_margin`), so the wait it breaks is never needed |
+| bit 0 of `peak_before` stuck at 1 on its hold path (`path_search.sv`, draw on 6516e98) | proof: the ten refine samples arrive back to back, and the last reloads `peak_before` in the cycle the interpolator takes it (k-induction) |
 
 ## Using the repository
 
@@ -166,10 +179,10 @@ synthesis, 3 in the floorplan with the grid, 3 in placement and 2.5 in the
 early sign-off, and the function side about 8, most of it the 30 mutants.
 
 `make signoff` rebuilds every stage (synthesis, floorplan, placement, clock
-tree, routing, ECO, leakage recovery, final database and views) and runs the
+tree, routing, ECO, leakage recovery, fill, final database and views) and runs the
 whole sign-off with the project's own scripts. `make pictures` draws the
 unit picture from the final database, and `tests/formal/run.sh` runs the
-mutant proofs.
+mutant proofs and the proofs of the register copies.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`),
