@@ -54,8 +54,10 @@ with a synchronous reset, which the reset bound reaches in shift). The
 project's own scripts passed on the same block. The recorded clean run,
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of the fifth pass's
 commit, has not been made yet, and neither has the release run. Until then
-`record` stands in `signoff/pending`, and that row must go when the clean
-run writes the fifth pass's figures.
+`record` stands in `signoff/pending`. The row must be taken out in the
+commit that the clean run clones, because the recorded run writes the
+fifth pass's figures and a pending row under which nothing fails is not
+allowed to stay.
 
 What changed since release 1.0:
 
