@@ -9,16 +9,14 @@ Signals route on M2 to M7 and the supply comes in on M9. The streams, the ring
 and the registers are described in the interface description, and this note
 gives what the chip team needs to place, supply, clock and time the block.
 
-The figures below come from the fourth pass, release 1.0 (run record
-"Fourth pass and the clean sign-off run"). It is built from the RTL of commit
-e33294b with the fixed pin plan, the SRAMs clocked ahead of their registers
-and leakage recovery. The committed views are now the fifth pass's, which
-has the same outline, pins and supply grid. Its own figures (setup +5.0 ps at
-SS, hold +3.7 ps at FF, clock skew 29 ps, insertion delay 314 ps at SS, port
-skew 15 ps, drop 1.38% on VDD and 2.19% on VSS) are in the run record
-"Fifth pass", and this note will take them in full from the recorded run of
-release 1.1. The port arc tables below have not been written again from the
-fifth pass's views.
+The committed views are the fifth pass's (run record "Fifth pass"), the
+layout that is to become release 1.1, and the port arcs below are timed on
+its build. Its whole sign-off run, not yet the recorded one, gave setup
++5.0 ps at SS and hold +3.7 ps at FF, a clock skew of 29 ps, an insertion
+delay of 314 ps at SS, a port skew of 15 ps and a drop of 1.38% on VDD and
+2.19% on VSS. The clock and drop sections below still give the fourth pass's
+figures (release 1.0, run record "Fourth pass and the clean sign-off run"),
+which has the same outline, pins and supply grid.
 
 Views
 -----
@@ -304,7 +302,7 @@ and the view's table is read at the SDC's 10 fF. The script fails when a port,
 a path or an arc of the view is missing, and when the view and the cell
 libraries are of different corners.
 
-On the fourth pass, in ps, each cell giving the rise and the fall of the input
+On the fifth pass, in ps, each cell giving the rise and the fall of the input
 or output:
 
 .. list-table::
@@ -318,88 +316,88 @@ or output:
      - FF, view
    * - ``est_data[0]``
      - setup
-     - -25.7 / 16.8
-     - -37.3 / 4.4
-     - -23.9 / -13.3
-     - -51.1 / -40.8
+     - -113.6 / -97.1
+     - -120.2 / -103.2
+     - -68.8 / -66.8
+     - -93.7 / -91.7
    * - ``est_data[0]``
      - hold
-     - 157.2 / 126.0
-     - 77.2 / 41.9
-     - 109.3 / 103.6
-     - 69.8 / 62.9
+     - 237.8 / 227.8
+     - 159.9 / 147.1
+     - 152.9 / 152.0
+     - 114.5 / 112.8
    * - ``est_valid``
      - setup
-     - 208.3 / 208.4
-     - 176.9 / 178.8
-     - 118.3 / 109.2
-     - 81.5 / 72.9
+     - 242.2 / 238.2
+     - 207.6 / 205.4
+     - 147.8 / 142.6
+     - 109.0 / 103.8
    * - ``est_valid``
      - hold
-     - 131.1 / 144.9
-     - 58.1 / 71.4
-     - 101.8 / 99.7
-     - 64.8 / 63.0
+     - 106.1 / 108.0
+     - 33.6 / 34.3
+     - 82.2 / 72.6
+     - 44.9 / 35.1
    * - ``ts_data[0]``
      - setup
-     - -39.0 / -21.9
-     - -48.2 / -30.5
-     - -26.6 / -22.4
-     - -52.0 / -47.9
+     - -139.3 / -148.0
+     - -143.6 / -151.1
+     - -74.2 / -79.2
+     - -97.1 / -102.0
    * - ``ts_data[0]``
      - hold
-     - 163.6 / 154.7
-     - 84.2 / 72.3
-     - 109.6 / 110.1
-     - 70.5 / 70.1
+     - 252.0 / 266.2
+     - 177.9 / 190.6
+     - 151.5 / 158.8
+     - 114.8 / 121.9
    * - ``result_data[0]``
      - late clock to output
-     - 588.6 / 572.6
-     - 541.4 / 520.2
-     - 307.6 / 305.8
-     - 286.7 / 284.1
+     - 554.4 / 549.3
+     - 506.4 / 495.5
+     - 294.1 / 292.2
+     - 273.0 / 270.0
    * - ``result_data[0]``
      - early clock to output
-     - 512.0 / 496.3
-     - 541.4 / 520.2
-     - 268.8 / 266.6
-     - 286.7 / 284.1
+     - 481.8 / 476.3
+     - 506.4 / 495.5
+     - 256.8 / 254.6
+     - 273.0 / 270.0
    * - ``est_ready``
      - late clock to output
-     - 775.0 / 722.4
-     - 711.1 / 655.9
-     - 391.0 / 380.1
-     - 362.7 / 351.5
+     - 863.6 / 821.5
+     - 802.3 / 756.6
+     - 424.1 / 421.1
+     - 397.3 / 393.9
    * - ``est_ready``
      - early clock to output
-     - 594.7 / 587.1
-     - 711.1 / 655.9
-     - 311.8 / 310.6
-     - 362.7 / 351.5
+     - 575.7 / 564.3
+     - 802.3 / 756.6
+     - 304.2 / 305.8
+     - 397.3 / 393.9
    * - ``clk``
      - min insertion
-     - 153.2 / 155.8
-     - 110.7 / 121.8
-     - 88.0 / 90.5
-     - 73.0 / 76.3
+     - 153.5 / 155.5
+     - 109.6 / 120.3
+     - 86.4 / 88.6
+     - 70.7 / 73.7
    * - ``clk``
      - max insertion
-     - 363.0 / 380.6
-     - 292.9 / 318.2
-     - 213.6 / 221.8
-     - 183.0 / 191.4
+     - 352.6 / 370.9
+     - 281.6 / 307.7
+     - 207.0 / 214.1
+     - 176.2 / 183.5
    * - ``ring_clk``
      - min insertion
-     - 86.1 / 87.9
-     - 66.5 / 72.2
-     - 47.1 / 47.9
-     - 39.9 / 40.9
+     - 98.9 / 105.9
+     - 81.6 / 92.5
+     - 56.4 / 57.7
+     - 50.3 / 51.9
    * - ``ring_clk``
      - max insertion
-     - 112.6 / 114.4
-     - 81.6 / 87.4
-     - 65.7 / 67.4
-     - 52.3 / 54.2
+     - 129.1 / 136.3
+     - 98.9 / 109.6
+     - 76.8 / 78.9
+     - 63.5 / 65.8
 
 None of these paths passes through an SRAM, because the wrapper registers every
 SRAM input and output, and none of them rests on the typical-only SRAM view.
@@ -407,28 +405,28 @@ SRAM input and output, and none of them rests on the typical-only SRAM view.
 Timed without the driver, derates and uncertainty (``FTM_CONDITIONS=view``),
 the database gives every setup, hold and insertion figure of the view to
 0.1 ps at both corners. The late clock to output does not match as closely.
-The view puts it 21 to 34 ps after the database at SS and 10 to 14 ps after it
+The view puts it 27 to 34 ps after the database at SS and 13 to 15 ps after it
 at FF, which errs on the safe side for setup at the receiver. The gap in the
 table is what the views leave to the chip's own constraints. At SS the view
-asks 9 to 31 ps less setup and 73 to 84 ps less hold than sign-off, and gives
-outputs 47 to 67 ps and the latest insertion of ``clk`` 62 to 70 ps earlier.
-At FF the gaps are 25 to 37 ps of setup, 37 to 41 ps of hold, 21 to 29 ps on
-the outputs and 30 to 31 ps on the latest insertion of ``clk``. The chip's
+asks 3 to 35 ps less setup and 73 to 81 ps less hold than sign-off, and gives
+outputs 48 to 65 ps and the latest insertion of ``clk`` 63 to 71 ps earlier.
+At FF the gaps are 23 to 39 ps of setup, 37 to 39 ps of hold, 21 to 27 ps on
+the outputs and 31 ps on the latest insertion of ``clk``. The chip's
 timing of the block from the views must therefore add its own derates and
 uncertainty and use the real drivers.
 
 The views hold one clock to output table an output, the late one. The earliest
 output comes sooner, so a hold check at the receiving end that reads the view
-is optimistic. At SS the view puts ``result_data[0]`` 24 to 29 ps and
-``est_ready`` 69 to 116 ps later than its earliest arrival, and at FF 18 ps
-and 41 to 51 ps. At SS the latest ``est_ready`` starts at a register of the
-core reset synchroniser and the earliest at the ready register itself. The block
+is optimistic. At SS the view puts ``result_data[0]`` 19 to 25 ps and
+``est_ready`` 192 to 227 ps later than its earliest arrival, and at FF 15 to
+16 ps and 88 to 93 ps. On the fourth pass the latest ``est_ready`` at SS
+started at a register of the core reset synchroniser and the earliest at the
+ready register itself. The block
 guarantees only what its SDC asks, an output that changes no earlier than the
 clock's mean arrival at its registers (a minimum output delay of 0). Hold at
 the receivers is best checked with the netlist and SPEF.
 
-The script runs one corner a session. For the fourth pass's build, for example
-at SS:
+The script runs one corner a session. For a build, for example at SS:
 
 ::
 
@@ -499,25 +497,25 @@ The block has eight scan chains of SDFH flops:
      - Ports
    * - 0 to 5
      - ``clk``
-     - 1,168
+     - 1,184
      - ``scan_in[0]`` to ``scan_in[5]``, ``scan_out[0]`` to ``scan_out[5]``
    * - 6
      - ``clk``
-     - 1,165
+     - 1,180
      - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``ring_clk``
      - 198
      - ``scan_in[7]``, ``scan_out[7]``
 
-These are the fourth pass's chains, which its scan shift simulation checked end
+These are the fifth pass's chains, which its scan shift simulation checked end
 to end. Shift runs both clocks at 100 MHz with ``scan_enable`` and
 ``scan_mode`` high. ``scan_enable`` drives the SE pin of every scan flop and of
 every clock gate, so that shift clocks every gated register, and ``scan_mode``
 routes each reset straight from its port. SDFH has only a QN output, so every
-link of a chain inverts the data. Chain 6, of odd length, returns the stream
-inverted and the others return it as sent, and the pattern generator must take
-the inversions from the netlist. No chain ends on the first stage of a
+link of a chain inverts the data. Every chain has an even length and returns
+the stream as sent, and the pattern generator must still take the inversions
+along each chain from the netlist. No chain ends on the first stage of a
 synchroniser.
 
 Estimates
