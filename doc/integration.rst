@@ -14,9 +14,9 @@ layout that is to become release 1.1, and the port arcs below are timed on
 its build. Its whole sign-off run, not yet the recorded one, gave setup
 +5.0 ps at SS and hold +3.7 ps at FF, a clock skew of 29 ps, an insertion
 delay of 314 ps at SS, a port skew of 15 ps and a drop of 1.38% on VDD and
-2.19% on VSS. The clock and drop sections below still give the fourth pass's
-figures (release 1.0, run record "Fourth pass and the clean sign-off run"),
-which has the same outline, pins and supply grid.
+2.19% on VSS. The sections below give the fourth pass's
+figures (release 1.0, run record "Fourth pass and the clean sign-off run")
+only where the fifth pass was not measured, and say so.
 
 Views
 -----
@@ -132,24 +132,24 @@ The drop analysis feeds the M9 straps from the chip's bumps in this pattern:
        none is) at four points 4 um apart, three on the top row where the
        straps end
 
-With these bumps as ideal sources the fourth pass's sign-off run showed a
-static drop of 1.3753% (9.63 mV) on VDD, worst at an SRAM clock buffer near
-(123.3, 86.1) um, and 2.211% (15.5 mV) on VSS, worst at ``u_ram_ing0``. Its
-power on the testbench workload at TT was 71.1 mW, 47.5 mW of it in the SRAMs.
+With these bumps as ideal sources the fifth pass's sign-off run showed a
+static drop of 1.378% (9.65 mV) on VDD, worst at an SRAM clock buffer near
+(123.3, 86.1) um, and 2.189% (15.3 mV) on VSS, worst at ``u_ram_ing0``. Its
+power on the testbench workload at TT was 70.9 mW, 47.4 mW of it in the SRAMs.
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The drop rests on the SRAM power, which comes from the typical-only
 view, so both drop figures are estimates. Static drops add from the chip's
 supply through its grid and bumps to the block's cells, so the specification's
 3% static drop budget for each rail must leave the block its measured share.
-With the fourth pass's figures the drop from the chip's supply to the bumps
-may be at most 1.624% on VDD and 0.789% on VSS. The block's share holds only
+With the fifth pass's figures the drop from the chip's supply to the bumps
+may be at most 1.622% on VDD and 0.811% on VSS. The block's share holds only
 for the bump pattern above, and another pattern needs a new drop run on the
 block.
 
-Leakage recovery left 93% of the standard cells in RVT, up from 71%. Its
-report gives the leakage as falling from 0.844 to 0.803 mW at TT and from 1.329
-to 1.015 mW at SS. At TT the standard cells leak 0.029 mW of that, down from
-0.071 mW, and the rest is the SRAMs' 0.773 mW, an estimate from the
+Leakage recovery left 92% of the standard cells in RVT, up from 67%. Its
+report gives the leakage as falling from 0.861 to 0.806 mW at TT and from 1.432
+to 1.033 mW at SS. At TT the standard cells leak 0.032 mW of that, down from
+0.088 mW, and the rest is the SRAMs' 0.773 mW, an estimate from the
 typical-only view.
 
 Clocks
@@ -159,7 +159,7 @@ Clocks
 other. Each has its own tree inside the block, and the Liberty views give each
 clock pin its insertion delay as a min and a max clock tree path, so that the
 chip's tree can balance the block's registers with its own. The registers use
-the rising edge. At SS the fourth pass's sign-off run gave these figures:
+the rising edge. At SS the fifth pass's sign-off run gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -168,20 +168,22 @@ the rising edge. At SS the fourth pass's sign-off run gave these figures:
      - Mean arrival at the registers (ps)
      - Port skew (ps)
    * - ``clk``
-     - 317
-     - 19
+     - 314
+     - 15
    * - ``ring_clk``
-     - 100
+     - 113
      - 6
 
 The port skew is the furthest that a register on a port path lies from the
-mean arrival. The run also reports a clock skew of 41 ps. The latency range
+mean arrival. The run also reports a clock skew of 29 ps. The latency range
 over the sinks of each clock at SS and FF, as ``report_clock_latency`` finds
 them, is given in the section Liberty views against sign-off (rows min and max
 insertion). For ``clk`` the low end of that range is an SRAM clock pin, not a
-register. Timed as for sign-off, the fourth pass's database clocks
+register. Timed as for sign-off, the fourth pass's database clocked
 ``u_ram_ing0`` first, at 153 ps at SS and 88 ps at FF, while the earliest
-register takes the clock at 277 ps and 156 ps. The view's min insertion of
+register took the clock at 277 ps and 156 ps, and the fifth pass's views
+give a min insertion of 110 ps at SS and 71 ps at FF against a max of 282
+and 176 ps. The view's min insertion of
 ``clk`` is therefore set by the SRAMs and says nothing about the registers.
 
 SRAM clock offset
@@ -190,12 +192,14 @@ SRAM clock offset
 Each SRAM is clocked ahead of its input registers, by at least 63 ps at FF.
 That is the macro's 50 ps hold time with the 1.1 derate of its typical-only
 view, plus the 8 ps hold uncertainty, and it lets the SRAM inputs meet hold
-without buffers. On the fourth pass the six SRAM clock pins take the clock 65
+without buffers. On the fourth pass the six SRAM clock pins took the clock 65
 to 79 ps ahead of their earliest input register at FF, and 106 to 134 ps ahead
 at SS, or 135 to 164 ps ahead of the registers' mean arrival. These are early
 arrivals in the database timed with its SPEF and the functional SDC. The SRAM
-inputs meet hold at FF with at least 65 ps of slack, an estimate, and hold
-repair placed none of its 3,585 buffers at an SRAM input.
+inputs met hold at FF with at least 65 ps of slack, an estimate. On the fifth
+pass the tree stage put the SRAM clock pins 66 to 80 ps ahead of their
+earliest input register at FF, on its placement estimate, and none of its
+118 hold buffers is at an SRAM input.
 
 A timing report that counts the SRAM clock pins among the sinks will therefore
 show a skew of 210 ps at SS and 126 ps at FF, as ``report_clock_latency`` does

@@ -100,9 +100,10 @@ Open items and known weaknesses:
   (`token_group[9][0]`) to 51 loads, and `span_one`, `stage[0]`, `stage[1]`
   and `stage[3]` keep 33 to 82 loads of row and lane arithmetic, which were
   left without copies.
-- The integration notes give the fifth pass's port arcs, views and chains,
-  but their clock and drop sections still give the fourth pass's figures.
-  They are to be written again from the recorded run of release 1.1.
+- The integration notes give the fifth pass's figures from its unrecorded
+  run, and the fourth pass's for the SRAM clock pins' arrivals in the
+  routed database, which were not measured again. They are to be checked
+  against the recorded run of release 1.1.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
