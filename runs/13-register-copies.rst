@@ -122,7 +122,9 @@ because synthesis then folded the enable into every bit.
 What was run
 ------------
 
-The locked top-level bench passed all twelve runs on 6516e98
+The unit benches of the control, offset and search units passed on the new
+RTL, and the transform's unit bench passed at one, two and four butterflies
+(22 cases). The locked top-level bench passed all twelve runs on 6516e98
 (``signoff run --only design,bench``), with 29,203 cycles on the workload as
 before. The sign-off's coverage and mutant checks passed on the same RTL
 (``--only coverage,mutants``). The unit bench of ``measurement_control`` now
