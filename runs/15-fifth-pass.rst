@@ -77,7 +77,10 @@ gaps of 18 to 27 nm that meet the layers' own spacing but not the rule's:
     Error: eco.tcl, 151 eco: routing left 49 DRC markers and 0 nets without wires
 
 The same router on the rebuilt fourth pass had routed 741 new cells clean.
-We did not find why it could not clear these. The ECO now tries slower Vt
+We did not find why it could not clear these. None of the 49 is among the
+markers that ``drt::check_drc`` reports on the routed database before the
+ECO, so the router made them in the ECO session, where it starts from the
+routed wires rather than from the global routes alone. The ECO now tries slower Vt
 swaps on the data path of each hold miss before it places a delay cell, and
 starts the incremental global router only after them, because a second try
 showed the router taking the wires off every net of a swapped cell. On the
