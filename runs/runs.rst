@@ -166,6 +166,24 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,180
+   * - release 1.1 clean run, make signoff from a fresh clone, recorded, SIGNOFF PASS
+     - 6383dbc
+     - GDS, whole sign-off run, recorded
+     - +5.0
+     - 0
+     - +3.7
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,180
+   * - release 1.1, release run on the clean run's build, SIGNOFF PASS
+     - 6383dbc and its recorded figures (tag v1.1)
+     - whole sign-off run with the release bars
+     - +5.0
+     - 0
+     - +3.7
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,180
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

@@ -11,7 +11,7 @@ the slow corner.
 
 ![Routed ftm_engine, M2 to M4](doc/pictures/layout.png)
 
-The routed block of the fifth pass (206.82 x 147.69 um core), lower signal
+The routed block of release 1.1 (206.82 x 147.69 um core), lower signal
 metals only. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east. The floorplan document shows the same block coloured by
@@ -19,14 +19,13 @@ unit.
 
 ## Targets
 
-The fifth pass is the layout of commit 3c73010, built stage by stage. Its
-figures come from a whole `make signoff` on that build, without `--record`
-(`runs/15-fifth-pass.rst`). That run is not the recorded clean run that a
-release needs, so the fifth pass is not yet signed off. Release 1.0's
-figures are its recorded run's (`runs/10-fourth-pass.rst`). Figures that
-cross an SRAM rest on its typical-only view and are estimates.
+Release 1.1's figures come from its recorded clean run, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 6383dbc, and the release
+run on that build (`runs/16-release-1.1.rst`). Release 1.0's are its
+recorded run's (`runs/10-fourth-pass.rst`). Figures that cross an SRAM rest
+on its typical-only view and are estimates.
 
-| Target | Specification | Fifth pass | Release 1.0 |
+| Target | Specification | Release 1.1 | Release 1.0 |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +2.3 ps func, +236 ps shift |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +19.2 ps func and shift |
@@ -46,18 +45,14 @@ cross an SRAM rest on its typical-only view and are estimates.
 
 ## Status
 
-Release 1.0 is signed off. The fifth pass, which is to become release 1.1,
-passed every check of a whole sign-off run on its build but `record`, which
-compares with release 1.0's recorded figures and fails, as expected, on the
-4% smaller cell area and on 174 more excepted endpoints (the register copies
-with a synchronous reset, which the reset bound reaches in shift). The
-project's own scripts passed on the same block. The recorded clean run,
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of the fifth pass's
-commit, has not been made yet, and neither has the release run. Until then
-`record` stands in `signoff/pending`. The row must be taken out in the
-commit that the clean run clones, because the recorded run writes the
-fifth pass's figures and a pending row under which nothing fails is not
-allowed to stay.
+Release 1.1 is signed off. Its clean run built every stage from a fresh
+clone of 6383dbc in 67 minutes on eight threads and gave SIGNOFF PASS (29
+checks passed, `record` written rather than compared), with every one of
+the project's own scripts passing. The release run on the same build, with
+the recorded figures and nothing pending, gave SIGNOFF PASS with 30 checks
+passed. The clean run rebuilt the committed views exactly, and its ECO made
+the same four hold swaps as the stage-by-stage build of the fifth pass.
+Release 1.0 stays signed off at its own commit.
 
 What changed since release 1.0:
 
@@ -80,14 +75,18 @@ What changed since release 1.0:
 - Excepted endpoints. `scripts/excepted_endpoints.tcl` lists them by
   exception. The 40 added in release 1.0 are 20 registers of the third
   review's fixes under the reset bound in shift (`runs/11-excepted-endpoints.rst`).
+  Release 1.1's 1,548 add the register copies that have a synchronous reset.
 
 Open items and known weaknesses:
 
-- The fifth pass is not signed off until the recorded clean run passes, and
-  release 1.1 waits on it.
 - Hold at FF is +3.7 ps at sign-off, near the ECO's 3 ps margin, as the
   post-route ECO intends. A change in extraction between our ECO and
-  sign-off larger than that would show as a hold miss.
+  sign-off larger than that would show as a hold miss. The sign-off
+  command's notes on closing report hold inside a block reading 4 to 6 ps
+  worse in flat timing of a chip than in the block alone on this kit, which
+  is more than this margin. A chip that times the block flat should check
+  hold at its boundary flops, and a later release may raise the ECO's
+  margin.
 - The first ECO attempt on the fifth pass, with delay cells only, stopped on
   49 router markers between the clock root nets, which carry a double-spacing
   rule, and the supply rails. The ECO now tries Vt swaps first, which mended
@@ -100,10 +99,10 @@ Open items and known weaknesses:
   (`token_group[9][0]`) to 51 loads, and `span_one`, `stage[0]`, `stage[1]`
   and `stage[3]` keep 33 to 82 loads of row and lane arithmetic, which were
   left without copies.
-- The integration notes give the fifth pass's figures from its unrecorded
-  run, and the fourth pass's for the SRAM clock pins' arrivals in the
-  routed database, which were not measured again. They are to be checked
-  against the recorded run of release 1.1.
+- The integration notes give release 1.1's figures from the unrecorded
+  sign-off run of the same layout, which the clean run reproduced, and the
+  fourth pass's for the SRAM clock pins' arrivals in the routed database,
+  which were not measured again for this release.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
@@ -119,26 +118,28 @@ the clean run's at that commit. `signoff run signoff/ftm_engine.toml
 gave SIGNOFF PASS with nothing pending. No single `make signoff` of ours
 ran from a fresh clone of 548503f itself.
 
-Release 1.1 is to be the fifth pass. To make it, clone the commit that
-holds the fifth pass's views (3c73010 or a later commit whose stage inputs
-and views equal it), link `build/` to an empty folder and run
+Release 1.1 is the commit tagged `v1.1`. It adds the clean run's
+`runs/signoff.csv`, its run record, its rows in the run table and this README
+to 6383dbc, and its other
+files equal 6383dbc's. The clean run cloned 6383dbc, linked `build/` to an
+empty folder and ran
 
     make signoff SIGNOFF_FLAGS=--record
     signoff run signoff/ftm_engine.toml --release
 
-then commit `runs/signoff.csv` from the first and tag the commit that adds
-it. Either release is rebuilt the same way from its own commit. The flow
-took 139 minutes on eight threads for release 1.0 and needs about 24 GB at
-its peak in detailed routing. Stage by stage on eight threads, the fifth
-pass took 2.5 minutes in synthesis, 2.5 in the floorplan, 15 in placement, 4
-in the tree, 62 in routing, 4.5 in the ECO and 11 in recovery, fill, the
-final database and the views, and its whole sign-off run 10. Plan a release
-run for up to four hours, since a slower machine of the same kind can take
-that long.
+and both gave SIGNOFF PASS. Either release is rebuilt the same way from its
+own commit: clone it, link `build/` to an empty folder and run `make
+signoff`. The flow is pinned at eight
+threads, and release 1.1's clean run repeated the stage-by-stage build's
+databases up to the tree byte for byte, and its ECO report and views
+exactly. It took 67 minutes, 29 of them in routing, with a peak of 24 GB in
+detailed routing. The stage-by-stage build of the same layout took 62
+minutes in routing alone on the same kind of machine, so plan a release run
+for up to four hours on a slower one.
 
 ## Own scripts and mutants
 
-The project's own scripts ran on the fifth pass beside the sign-off command:
+The project's own scripts ran in release 1.1's clean run beside the sign-off command:
 the scan shift simulation pushed a pattern through all eight chains (6 x
 1,184, 1,180 and 198 flops, `scripts/scan_shift.sh`), no control output was
 unknown after reset in the four-state simulation (`scripts/four_state.sh`),
@@ -147,7 +148,8 @@ scan check passed 14 of 14 (`scripts/check_floorplan.tcl`), and the cell
 classes and hold buffers were counted (`scripts/cell_classes.tcl`,
 `scripts/hold_buffers.tcl`).
 
-The whole run's mutant draw on the fifth pass left four mutants alive, and
+The clean run's mutant draw left four mutants alive, the same as on the
+fifth pass's unrecorded run, and
 a draw on 6516e98 left a fifth (`peak_before`). `tests/formal/run.sh` proves
 each of them equal to the original unit at its ports, from reset and for
 every input sequence, and shows each proof refuting a mutation that does
