@@ -245,23 +245,33 @@ proc on_clock_tree {inst} {
 }
 
 # The path's own pin list crashed the timer on the fourth pass (a graph edge out of range), so the
-# cells of the worst path are read from its report instead.
-proc path_instances {endpoint} {
-  set command [list report_checks -path_delay max -scenes $::setup_scenes -to [get_full_name $endpoint] -format full -digits 3]
-  tee -quiet -variable text $command
+# cells of a path are read from its report instead. Each pin that the report names is looked up
+# by the timer, because the database keeps a flop's name with its brackets escaped, and a pin
+# that can't be found stops the ECO rather than leaving its cell out.
+proc report_instances {text endpoint} {
   set insts {}
   foreach line [split $text "\n"] {
-    if {[regexp {\s(\S+)/[A-Za-z0-9_]+ \([A-Za-z0-9_]+\)$} $line -> name]} {
-      set inst [$::block findInst $name]
-      if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} {
+    if {[regexp {\s(\S+/[A-Za-z0-9_]+) \([A-Za-z0-9_]+\)$} $line -> pin_name]} {
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "eco: the path report to $endpoint names $pin_name, which the timer does not find"
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[lsearch -exact $insts $inst] < 0} {
         lappend insts $inst
       }
     }
   }
   if {![llength $insts]} {
-    error "eco: no cells read from the path report to [get_full_name $endpoint]"
+    error "eco: no cells read from the path report to $endpoint"
   }
   return $insts
+}
+
+proc path_instances {endpoint} {
+  set command [list report_checks -path_delay max -scenes $::setup_scenes -to [get_full_name $endpoint] -format full -digits 3]
+  tee -quiet -variable text $command
+  return [report_instances $text [get_full_name $endpoint]]
 }
 
 while {[llength $swaps] < 200} {
@@ -429,19 +439,7 @@ proc slower_master {inst} {
 proc hold_path_instances {endpoint} {
   set command [list report_checks -path_delay min -scenes $::hold_scenes -to [get_full_name $endpoint] -format full -digits 3]
   tee -quiet -variable text $command
-  set insts {}
-  foreach line [split $text "\n"] {
-    if {[regexp {\s(\S+)/[A-Za-z0-9_]+ \([A-Za-z0-9_]+\)$} $line -> name]} {
-      set inst [$::block findInst $name]
-      if {$inst ne "NULL" && [lsearch -exact $insts $inst] < 0} {
-        lappend insts $inst
-      }
-    }
-  }
-  if {![llength $insts]} {
-    error "eco: no cells read from the hold path report to [get_full_name $endpoint]"
-  }
-  return $insts
+  return [report_instances $text [get_full_name $endpoint]]
 }
 
 proc output_setup {inst} {
