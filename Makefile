@@ -32,10 +32,11 @@ OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 COMMON_INPUTS = flow/config.mk flow/flow.sdc constraints/func.sdc
 
 # Hash stamps. A stage reruns when the content of its inputs changes, never on their dates alone.
-# $(1) is the list of input files, $(2) any settings that count too.
+# $(1) is the list of input files, $(2) any settings that count too. Files of the build folder are
+# named relative to it, so that a build folder copied to another checkout keeps its stamps.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(2)'; sha256sum $(1) | sed 's|  $(OUT)/|  |'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
@@ -297,7 +298,10 @@ views: $(OUT)/views/ftm_engine.lef
 VIEW_SPEF = $(OUT)/views/ftm_engine_ss_ff.spef
 VIEW_ENV = FTM_VIEWS=1 FTM_ODB=$(OUT)/final.odb FTM_SPEF=$(VIEW_SPEF) FTM_SDC=$(ROOT)/constraints/func.sdc FTM_OUT=$(OUT)/views
 
-$(OUT)/views/ftm_engine.lef: $(OUT)/final.gds flow/extract.tcl flow/views.tcl constraints/func.sdc
+$(OUT)/.views.stamp: $(OUT)/final.gds FORCE
+	$(call stamp,$(COMMON_INPUTS) flow/extract.tcl flow/views.tcl $(OUT)/final.odb $(OUT)/final.v $(OUT)/final.gds,)
+
+$(OUT)/views/ftm_engine.lef: $(OUT)/.views.stamp
 	mkdir -p $(OUT)/views
 	FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_ODB_IN=$(OUT)/final.odb FTM_SPEF=$(VIEW_SPEF) \
 	  $(OPENROAD) flow/extract.tcl > $(OUT)/views/extract.log 2>&1 || { tail -20 $(OUT)/views/extract.log; exit 1; }
