@@ -340,6 +340,21 @@ routing, on the long wire of a select with 132 loads. The tree stage and
 global routing therefore repair setup to a margin of 10 ps, so that the
 routed block starts the ECO with margin to spare.
 
+On release 1.1 we measured setup the same way (``FTM_CHECK=setup`` at SS in
+``func``, the tree's placement estimate against the extracted routed block,
+805 endpoints below 150 ps at both stages). Routed minus tree has a least
+value of -46.1 ps, a 1% point of -35.9 ps, a 5% point of -17.0 ps, a median
+of -2.1 ps and a 95% point of +21.4 ps. The largest losses fall on endpoints
+that had 68 ps or more at the tree. The 8 endpoints under 20 ps at the tree
+gained 22 to 34 ps and the 77 between 20 and 40 ps lost at most 16 ps,
+because global routing repaired them again to the same margin; these two
+files cannot tell the repair's gain from routing's change. The 10 ps margin
+therefore does not cover routing by itself: a path that both repairs leave
+at 10 ps and that routing then costs the 1% loss would miss by some 26 ps.
+What kept the routed block at +13.9 ps is the second repair at global
+routing, with the ECO's setup swaps behind it. The margin stays at 10 ps,
+and this is listed as a weakness (run record "After release 1.1").
+
 SRAM clock offset
 -----------------
 

@@ -1,7 +1,8 @@
 # Hold slack of every endpoint at FF, in one mode, as a CSV: openroad -exit scripts/hold_slacks.tcl
 # Reads FTM_ODB, FTM_PLATFORM_DIR, FTM_LIBS (the fast corner), FTM_SDC and FTM_OUT. With FTM_SPEF
 # the extracted parasitics are read, else the placement estimate of the tree stage is used.
-# FTM_SLACK_MAX (ps, default 100) leaves out endpoints with more hold slack.
+# FTM_SLACK_MAX (ps, default 100) leaves out endpoints with more slack.
+# FTM_CHECK=setup writes setup slack instead, for which FTM_LIBS must be the slow corner.
 
 foreach variable {FTM_ODB FTM_PLATFORM_DIR FTM_LIBS FTM_SDC FTM_OUT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -11,6 +12,13 @@ foreach variable {FTM_ODB FTM_PLATFORM_DIR FTM_LIBS FTM_SDC FTM_OUT} {
 }
 set slack_max 100
 if {[info exists ::env(FTM_SLACK_MAX)]} { set slack_max $::env(FTM_SLACK_MAX) }
+set check hold
+if {[info exists ::env(FTM_CHECK)] && $::env(FTM_CHECK) ne ""} { set check $::env(FTM_CHECK) }
+if {$check ni {hold setup}} {
+  puts "FAIL setup: FTM_CHECK is $check, not hold or setup"
+  exit 1
+}
+set side [expr {$check eq "hold" ? "min" : "max"}]
 
 source $::env(FTM_PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(FTM_LIBS) { read_liberty $lib }
@@ -31,10 +39,10 @@ read_sdc $::env(FTM_SDC)
 set_propagated_clock [all_clocks]
 if {$source eq "estimate"} { estimate_parasitics -placement }
 
-set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
   -unique_paths_to_endpoint -slack_max $slack_max]
 if {![llength $ends]} {
-  puts "FAIL no hold endpoint below $slack_max ps in [file tail $::env(FTM_ODB)]"
+  puts "FAIL no $check endpoint below $slack_max ps in [file tail $::env(FTM_ODB)]"
   exit 1
 }
 
@@ -60,7 +68,7 @@ foreach path_end $ends {
   puts $out [format "%s,%s,%.2f" $name $kind [sta::time_sta_ui [$path_end slack]]]
 }
 close $out
-puts [format "RESULT %s %s %s: %d endpoints below %s ps, worst %.2f ps" [file tail $::env(FTM_ODB)] \
-  [file rootname [file tail $::env(FTM_SDC)]] $source [llength $ends] $slack_max \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "RESULT %s %s %s %s: %d endpoints below %s ps, worst %.2f ps" [file tail $::env(FTM_ODB)] \
+  [file rootname [file tail $::env(FTM_SDC)]] $source $check [llength $ends] $slack_max \
+  [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 exit 0
