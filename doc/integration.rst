@@ -9,14 +9,20 @@ Signals route on M2 to M7 and the supply comes in on M9. The streams, the ring
 and the registers are described in the interface description, and this note
 gives what the chip team needs to place, supply, clock and time the block.
 
-The committed views are the fifth pass's (run record "Fifth pass"), the
-layout that is to become release 1.1, and the port arcs below are timed on
-its build. Its whole sign-off run, not yet the recorded one, gave setup
-+5.0 ps at SS and hold +3.7 ps at FF, a clock skew of 29 ps, an insertion
-delay of 314 ps at SS, a port skew of 15 ps and a drop of 1.38% on VDD and
-2.19% on VSS. The sections below give the fourth pass's
-figures (release 1.0, run record "Fourth pass and the clean sign-off run")
-only where the fifth pass was not measured, and say so.
+The committed views are release 1.1's (run record "Release 1.1: the
+recorded clean run of the fifth pass"), and the port arcs below are timed on
+the fifth pass's stage-by-stage build, whose views and timing the clean run
+repeated exactly. The clean run gave setup +5.0 ps at SS and hold +3.7 ps at
+FF, a clock skew of 29 ps, an insertion delay of 314 ps at SS, a port skew
+of 15 ps and a drop of 1.38% on VDD and 2.19% on VSS. The sections below
+give the fourth pass's figures (release 1.0, run record "Fourth pass and the
+clean sign-off run") only where release 1.1 was not measured, and say so.
+
+Hold at FF is +3.7 ps at the block's sign-off, with each mode timed alone.
+The sign-off command's notes on closing report hold inside a block reading
+4 to 6 ps worse in flat timing of a chip than in the block alone, on this
+kit. The chip's flat timing should therefore check hold on the block's
+internal paths as well as at its ports.
 
 Views
 -----
@@ -56,9 +62,9 @@ corner in its own session. The LEF and both Liberty files are committed under
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - the constraints of the two modes
 
-The committed LEF and Liberty files are those of the fifth pass, identical to
-the files in its build folder, and its sign-off run found that they match the
-build. No Liberty view is written for the shift mode.
+The committed LEF and Liberty files are release 1.1's, identical to the
+files in its clean run's build folder, and the clean run's sign-off found
+that they match the build. No Liberty view is written for the shift mode.
 
 Pins
 ----
@@ -132,7 +138,7 @@ The drop analysis feeds the M9 straps from the chip's bumps in this pattern:
        none is) at four points 4 um apart, three on the top row where the
        straps end
 
-With these bumps as ideal sources the fifth pass's sign-off run showed a
+With these bumps as ideal sources release 1.1's clean run showed a
 static drop of 1.378% (9.65 mV) on VDD, worst at an SRAM clock buffer near
 (123.3, 86.1) um, and 2.189% (15.3 mV) on VSS, worst at ``u_ram_ing0``. Its
 power on the testbench workload at TT was 70.9 mW, 47.4 mW of it in the SRAMs.
@@ -141,7 +147,7 @@ left out. The drop rests on the SRAM power, which comes from the typical-only
 view, so both drop figures are estimates. Static drops add from the chip's
 supply through its grid and bumps to the block's cells, so the specification's
 3% static drop budget for each rail must leave the block its measured share.
-With the fifth pass's figures the drop from the chip's supply to the bumps
+With release 1.1's figures the drop from the chip's supply to the bumps
 may be at most 1.622% on VDD and 0.811% on VSS. The block's share holds only
 for the bump pattern above, and another pattern needs a new drop run on the
 block.
@@ -159,7 +165,7 @@ Clocks
 other. Each has its own tree inside the block, and the Liberty views give each
 clock pin its insertion delay as a min and a max clock tree path, so that the
 chip's tree can balance the block's registers with its own. The registers use
-the rising edge. At SS the fifth pass's sign-off run gave these figures:
+the rising edge. At SS release 1.1's clean run gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +187,8 @@ them, is given in the section Liberty views against sign-off (rows min and max
 insertion). For ``clk`` the low end of that range is an SRAM clock pin, not a
 register. Timed as for sign-off, the fourth pass's database clocked
 ``u_ram_ing0`` first, at 153 ps at SS and 88 ps at FF, while the earliest
-register took the clock at 277 ps and 156 ps, and the fifth pass's views
+register took the clock at 277 ps and 156 ps. Release 1.1's database also
+clocks ``u_ram_ing0`` first, at 153.5 ps at SS and 86.4 ps at FF, and its views
 give a min insertion of 110 ps at SS and 71 ps at FF against a max of 282
 and 176 ps. The view's min insertion of
 ``clk`` is therefore set by the SRAMs and says nothing about the registers.
@@ -192,14 +199,62 @@ SRAM clock offset
 Each SRAM is clocked ahead of its input registers, by at least 63 ps at FF.
 That is the macro's 50 ps hold time with the 1.1 derate of its typical-only
 view, plus the 8 ps hold uncertainty, and it lets the SRAM inputs meet hold
-without buffers. On the fourth pass the six SRAM clock pins took the clock 65
-to 79 ps ahead of their earliest input register at FF, and 106 to 134 ps ahead
-at SS, or 135 to 164 ps ahead of the registers' mean arrival. These are early
-arrivals in the database timed with its SPEF and the functional SDC. The SRAM
-inputs met hold at FF with at least 65 ps of slack, an estimate. On the fifth
-pass the tree stage put the SRAM clock pins 66 to 80 ps ahead of their
-earliest input register at FF, on its placement estimate, and none of its
-118 hold buffers is at an SRAM input.
+without buffers. In release 1.1's final database, timed with the sign-off
+run's parasitics of each corner and the functional SDC
+(``scripts/sram_clock_offset.tcl``), the six SRAM clock pins take the clock 63
+to 80 ps ahead of their earliest input register at FF, and 101 to 136 ps
+ahead at SS, or 128 to 161 ps ahead of the registers' mean arrival of 314 ps.
+These are early arrivals. The SRAM inputs meet hold at FF with at least
+62.9 ps of slack (``u_ram_ing1``), an estimate, and none of the block's 118
+hold buffers is at an SRAM input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock pin at FF (ps)
+     - First input register at FF (ps)
+     - Offset at FF (ps)
+     - Offset at SS (ps)
+     - Input hold slack at FF (ps)
+   * - ``u_ram_ing0``
+     - 86.4
+     - 166.4
+     - 80.0
+     - 135.8
+     - 84.5
+   * - ``u_ram_ing1``
+     - 104.3
+     - 167.5
+     - 63.2
+     - 101.2
+     - 62.9
+   * - ``u_ram_xa0``
+     - 97.1
+     - 165.9
+     - 68.7
+     - 111.9
+     - 65.9
+   * - ``u_ram_xa1``
+     - 93.6
+     - 166.9
+     - 73.3
+     - 118.6
+     - 71.3
+   * - ``u_ram_xb0``
+     - 93.0
+     - 165.4
+     - 72.4
+     - 117.8
+     - 68.9
+   * - ``u_ram_xb1``
+     - 96.3
+     - 167.4
+     - 71.0
+     - 114.6
+     - 73.4
+
+On the fourth pass the offsets were 65 to 79 ps at FF and 106 to 134 ps at SS.
 
 A timing report that counts the SRAM clock pins among the sinks will therefore
 show a skew of 210 ps at SS and 126 ps at FF, as ``report_clock_latency`` does
@@ -512,7 +567,7 @@ The block has eight scan chains of SDFH flops:
      - 198
      - ``scan_in[7]``, ``scan_out[7]``
 
-These are the fifth pass's chains, which its scan shift simulation checked end
+These are release 1.1's chains, which its clean run's scan shift simulation checked end
 to end. Shift runs both clocks at 100 MHz with ``scan_enable`` and
 ``scan_mode`` high. ``scan_enable`` drives the SE pin of every scan flop and of
 every clock gate, so that shift clocks every gated register, and ``scan_mode``
