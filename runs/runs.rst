@@ -184,6 +184,15 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,180
+   * - ECO at an 8 ps hold margin on release 1.1's routed block (failed: 51 router markers)
+     - 0b07357
+     - ECO, 44 hold swaps and 32 delay cells, routing stopped
+     - +13.9
+     - 0
+     - +8.1 (unrouted cells)
+     -
+     - 51 router
+     -
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

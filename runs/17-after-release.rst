@@ -1,0 +1,150 @@
+After release 1.1: ECO at an 8 ps hold margin, setup from tree to route, SRAM clock offsets
+==========================================================================================
+
+These runs came after the release, on copies of the clean run's build of
+6383dbc. None of them changes release 1.1's layout.
+
+An ECO at an 8 ps hold margin
+-----------------------------
+
+Hold at FF is +3.7 ps at sign-off, and the sign-off command's notes on
+closing report hold inside a block reading 4 to 6 ps worse in flat timing
+of a chip on this kit. We ran the ECO on release 1.1's routed database with
+``FTM_ECO_HOLD_MARGIN=8`` to see what a margin that covers that would cost,
+and whether the ECO's delay cells now route. The repair session and the
+route session were run by hand with ``flow/eco.tcl`` at four threads,
+beside the clean run.
+
+The first attempt stopped at once:
+
+::
+
+    Error: eco.tcl, 486 eco: no cells read from the hold path report to u_path_search.word_rank[8]$_DFF_P_/SI
+
+The path is a direct link from one flop's QN to the next flop's SI. The ECO
+read the cells of a hold path from its report and looked each name up in the
+database, which keeps a flop's name with its brackets escaped
+(``tag_tap\[52\]$_DFF_P_``), so the launching flop was not found and the list
+came back empty. The ECO now looks up each pin of the report through the
+timer and stops if a named pin is not found (commit 0b07357). Rerun at 3 ps
+on the clean run's routed database, the fixed ECO wrote a database
+byte-identical to the release's, with the same four swaps.
+
+At 8 ps the repair session then made 44 slower Vt swaps, all on input
+buffers of ports, and placed 32 HB1xp67 cells (23 on D pins, 9 on SI pins):
+
+::
+
+                                  setup func setup shift   hold func  hold shift
+                                          SS          SS          FF          FF
+    routed database                    13.89      442.63       -0.17        0.14
+    after 44 hold swaps                13.89      442.63        3.56        3.87
+    after hold buffers (no wires)      13.89      442.63        8.08        8.08
+
+The route session took 49 minutes at four threads with a peak of 21.8 GB.
+Its first detailed route stopped with DRT-1231 on the SE pin of
+``u_measurement_control.discard_count[4]``, a net that the ECO had not
+touched. The ECO took that net's wires off and routed again, as it should.
+The router then ended at 51 markers and did not clear them in its later
+iterations:
+
+::
+
+    eco: 65 nets rerouted, 1 of them untouched nets where the router found no pin access
+    eco: 51 DRC markers after detailed routing, 0 nets without wires
+    Error: eco.tcl, 151 eco: routing left 51 DRC markers and 0 nets without wires
+
+47 of them are metal spacing between a clock net and a supply rail (27 VDD,
+20 VSS; 18 on M1 and 29 on M2). Among the clock nets are the root nets
+``clknet_0_ring_clk`` (7), ``clknet_0_clk`` and ``clknet_0_clk_regs``, and
+the upper tree nets ``clknet_1_*`` and ``clknet_2_*``. These carry the
+tree's double-spacing rule. Two more are metal spacing between a clock net
+(``clknet_0_clk``, ``delaynet_0_clk``) and a signal net, and two are shorts
+between signal nets on M2 and M3 near (191.1, 141.0) um. No clock net was
+touched by the repair. The ECO failed as it is meant to, and wrote no
+database.
+
+This is the same failure as the first ECO of the fifth pass (49 markers, all
+clock roots against rails), now seen with swaps and delay cells together.
+The detailed router, started on a routed block in a session of its own,
+breaks the spacing rule of the clock nets against the rails in regions that
+it works on for the new cells, while the full route of the same block ended
+clean. We did not find why. Until it is found, the ECO can mend hold only
+by Vt swaps, which here reach about +3.6 ps, and a margin of 8 ps cannot be
+had by the post-route ECO.
+
+Setup from the tree to the routed block
+---------------------------------------
+
+``scripts/hold_slacks.tcl`` now writes setup slack too (``FTM_CHECK=setup``,
+seen failing on ``FTM_CHECK=bogus``). At SS in ``func`` on release 1.1:
+
+::
+
+    RESULT cts.odb func estimate setup: 830 endpoints below 150 ps, worst 10.60 ps
+    RESULT route.odb func extracted setup: 879 endpoints below 150 ps, worst 13.89 ps
+
+    endpoints in both: 805 (tree 830, routed 879)
+    difference routed - tree, ps
+    kind      count     min    0.1%      1%      5%  median     95%     max
+    data        803   -46.1   -43.0   -35.9   -17.0    -2.1    19.2    72.0
+    port          2    14.1    14.1    14.1    14.1    14.1    24.5    24.5
+    all         805   -46.1   -43.0   -35.9   -17.0    -2.1    21.4    72.0
+
+By the tree slack of the endpoint:
+
+::
+
+    tree [0,20):   n=8    difference 21.7 to 33.5 (median)            routed min 34.0
+    tree [20,40):  n=77   difference min -16.0, 5% -8.5, median 12.8  routed min 13.9
+    tree [40,80):  n=206  difference min -42.1, 1% -37.3, median -0.3 routed min 21.6
+    tree [80,150): n=514  difference min -46.1, 1% -35.9, median -3.5 routed min 45.8
+
+The endpoints nearest the margin gained, because global routing repaired
+them again, and the largest losses fell on endpoints with 68 ps or more at
+the tree. The two files cannot tell the global-route repair's gain from
+routing's own change. The tree stage's 10 ps margin does not cover the
+routed-minus-tree loss by itself (1% point -35.9 ps). The floorplan
+document, Repair margins, says so, and the README keeps it as a weakness.
+
+SRAM clock offsets of the release
+---------------------------------
+
+``scripts/sram_clock_offset.tcl`` times the final database with the sign-off
+run's parasitics of one corner and the functional SDC. For each SRAM it gives
+the early clock arrival at the macro's clock pin and at the first of the 138
+registers that drive its inputs, their difference, and the worst hold slack
+at its inputs. It fails below ``FTM_MIN_OFFSET``. It was seen failing at
+70 ps (``u_ram_ing1`` at 63.2 ps and ``u_ram_xa0`` at 68.7 ps) and passes at
+63 ps, the macro's 50 ps hold with its 1.1 derate plus the 8 ps uncertainty:
+
+::
+
+    FF  sram            clock_pin  first_reg     offset     regs input_hold
+        u_ram_ing0.u_macro       86.4      166.4       80.0      138       84.5
+        u_ram_ing1.u_macro      104.3      167.5       63.2      138       62.9
+        u_ram_xa0.u_macro        97.1      165.9       68.7      138       65.9
+        u_ram_xa1.u_macro        93.6      166.9       73.3      138       71.3
+        u_ram_xb0.u_macro        93.0      165.4       72.4      138       68.9
+        u_ram_xb1.u_macro        96.3      167.4       71.0      138       73.4
+        PASS 6 SRAMs, each offset at least 63 ps
+    SS  offsets 135.8, 101.2, 111.9, 118.6, 117.8, 114.6 ps in the same order
+
+The integration notes now give these figures in place of the fourth pass's.
+Every figure here crosses an SRAM, whose view is typical only, so these are
+estimates.
+
+Build stamps
+------------
+
+Copying the clean run's build to another checkout made ``make eco`` start
+again from the floorplan, because each stamp hashed the output of
+``sha256sum``, which names the build files by their absolute path. The stamps
+now name build files relative to the build folder (commit 144f4d3). A copy of
+a build under another checkout then reran nothing (0.2 s), and the old
+Makefile on the same copy reported ``.floorplan.stamp changed``. The views
+stage, which went by file dates, is now stamped by content as well. With the
+new stamp, ``make views`` on a copy of the clean run's build wrote views equal
+to the committed ones, a second run did nothing, and a change to
+``flow/views.tcl`` made it run again. An existing build folder reruns every
+stage from the floorplan once under the new stamps.

@@ -85,24 +85,28 @@ Open items and known weaknesses:
   command's notes on closing report hold inside a block reading 4 to 6 ps
   worse in flat timing of a chip than in the block alone on this kit, which
   is more than this margin. A chip that times the block flat should check
-  hold at its boundary flops, and a later release may raise the ECO's
-  margin.
-- The first ECO attempt on the fifth pass, with delay cells only, stopped on
-  49 router markers between the clock root nets, which carry a double-spacing
-  rule, and the supply rails. The ECO now tries Vt swaps first, which mended
-  every endpoint here without routing, but a layout that needs delay cells
-  may meet those markers again. Their cause is not found.
-- The tree stage's 10 ps setup margin rests on one path of the fourth pass
-  that lost 68 ps from the tree to the routed block, not on a measured
-  distribution as the hold margin does.
+  hold on the block's paths. An ECO at an 8 ps margin on release 1.1's
+  routed block needed 44 Vt swaps and 32 delay cells, and its routing
+  failed on the markers of the next item (`runs/17-after-release.rst`), so
+  the margin cannot yet be raised by the post-route ECO.
+- On this layout the ECO's detailed router broke the double-spacing rule of
+  the clock tree's upper nets against the supply rails both times it had
+  delay cells to route: 49 markers on the first ECO of the fifth pass, and
+  51 (47 of them clock nets against rails) on the 8 ps trial after the
+  release. The full route of the same block ends clean, and on the rebuilt
+  release 1.0 the ECO routed 741 delay cells clean. The ECO stops on them as it should,
+  and tries Vt swaps first, which mended every endpoint of release 1.1
+  without routing. A layout that needs delay cells will meet these markers.
+  Their cause is not found.
+- The tree stage's 10 ps setup margin does not cover routing by itself. On
+  release 1.1 the routed-minus-tree setup difference has a 1% point of
+  -35.9 ps (floorplan document, Repair margins); the endpoints near the
+  margin gained, as global routing repaired them again. The block
+  relies on that second repair and on the ECO's setup swaps.
 - The crossbar's per-lane place copies raised the fanout of the place group
   (`token_group[9][0]`) to 51 loads, and `span_one`, `stage[0]`, `stage[1]`
   and `stage[3]` keep 33 to 82 loads of row and lane arithmetic, which were
   left without copies.
-- The integration notes give release 1.1's figures from the unrecorded
-  sign-off run of the same layout, which the clean run reproduced, and the
-  fourth pass's for the SRAM clock pins' arrivals in the routed database,
-  which were not measured again for this release.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
@@ -146,7 +150,12 @@ unknown after reset in the four-state simulation (`scripts/four_state.sh`),
 the Vt shares were met (`scripts/vt_share.py`), the floorplan, pin plan and
 scan check passed 14 of 14 (`scripts/check_floorplan.tcl`), and the cell
 classes and hold buffers were counted (`scripts/cell_classes.tcl`,
-`scripts/hold_buffers.tcl`).
+`scripts/hold_buffers.tcl`). Outside `make signoff`,
+`scripts/sram_clock_offset.tcl` measures each SRAM's clock offset against its
+input registers and fails below a given bound (release 1.1: 63.2 ps at
+least at FF, `runs/17-after-release.rst`), and `scripts/hold_slacks.tcl`
+with `scripts/hold_difference.py` compare tree and routed slack, hold or
+setup, endpoint by endpoint.
 
 The clean run's mutant draw left four mutants alive, the same as on the
 fifth pass's unrecorded run, and
