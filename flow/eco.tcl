@@ -143,7 +143,9 @@ if {$step eq "route"} {
   report_line "[llength $rerouted] nets rerouted, $pin_stops of them untouched nets where the router found no pin access"
   report_line "$markers DRC markers after detailed routing, $unrouted nets without wires"
   if {$markers || $unrouted} {
-    error "eco: routing left $markers DRC markers and $unrouted nets without wires"
+    # The failed database is kept beside the output for inspection, never in its place.
+    write_db $::env(FTM_ODB_OUT).failed
+    error "eco: routing left $markers DRC markers and $unrouted nets without wires (database in [file tail $::env(FTM_ODB_OUT)].failed)"
   }
 
   write_db $::env(FTM_ODB_OUT)

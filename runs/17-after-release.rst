@@ -66,12 +66,37 @@ database.
 
 This is the same failure as the first ECO of the fifth pass (49 markers, all
 clock roots against rails), now seen with swaps and delay cells together.
-The detailed router, started on a routed block in a session of its own,
-breaks the spacing rule of the clock nets against the rails in regions that
-it works on for the new cells, while the full route of the same block ended
-clean. We did not find why. Until it is found, the ECO can mend hold only
-by Vt swaps, which here reach about +3.6 ps, and a margin of 8 ps cannot be
-had by the post-route ECO.
+
+To see what the router did, the ECO now writes a failed route to
+``FTM_ODB_OUT.failed`` beside its output before it stops. The route session
+was run again at eight threads on the same placed database. It took 24.6
+minutes and gave the same 51 markers, and its database was compared with the
+routed one net by net, on the decoded wire paths and vias
+(an OpenROAD Python session, not committed):
+
+::
+
+    nets                         count   wires changed
+    clock, untouched               882              17
+    signal, touched by the ECO      64              64
+    signal, untouched           56,338              13
+    nets with a non-default rule    19    16 of them among the 17 clock nets changed
+
+The router rerouted 16 of the block's 19 nets with a non-default rule,
+though the ECO touched none of them, and every clock-net marker lies where
+one of those nets now reaches a pin or a via (for example
+``clknet_0_ring_clk``'s M1 point at (122.625, 129.825) um moved to
+(122.607, 129.789) um, on the marker there). The markers lie 0.1 to 30 um
+from the nearest new delay cell, so the router's changes are not confined to
+the new cells' neighbourhood. The router read guides for every net (543,966)
+and ran track assignment over the whole block. Why it takes up the wires of
+the untouched clock nets, and why it cannot then meet their spacing rule
+against the rails where the full route did, we did not find. Two ways remain
+untried: holding the clock nets' wires fixed in the ECO's route session, as
+special wires in a scratch session from the DEF, and giving the router guides
+for the touched nets only. Until one works, the ECO can mend hold only by Vt
+swaps, which here reach about +3.6 ps, and a margin of 8 ps cannot be had
+by the post-route ECO.
 
 Setup from the tree to the routed block
 ---------------------------------------
