@@ -83,10 +83,12 @@ routed one net by net, on the decoded wire paths and vias
     nets with a non-default rule    19    16 of them among the 17 clock nets changed
 
 The router rerouted 16 of the block's 19 nets with a non-default rule,
-though the ECO touched none of them, and every clock-net marker lies where
-one of those nets now reaches a pin or a via (for example
+though the ECO touched none of them. Of the 49 markers that involve a clock
+net, 48 lie within 0.3 um of a point where that net's wire changed (for
+example
 ``clknet_0_ring_clk``'s M1 point at (122.625, 129.825) um moved to
-(122.607, 129.789) um, on the marker there). The markers lie 0.1 to 30 um
+(122.607, 129.789) um, on the marker there); the other is ``delaynet_0_clk`` against the
+rerouted signal net ``net5517``. The markers lie 0.1 to 30 um
 from the nearest new delay cell, so the router's changes are not confined to
 the new cells' neighbourhood. The router read guides for every net (543,966)
 and ran track assignment over the whole block. Why it takes up the wires of
