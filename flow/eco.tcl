@@ -97,6 +97,26 @@ if {$step eq "route"} {
     exit 0
   }
 
+  # Nets with a non-default rule that the repair did not touch (the clock tree's upper nets) lose
+  # the rule for this session and get it back before the database is written. With the rule on,
+  # the router took up 16 of the 19 such nets on an 8 ps trial, none of them touched, and ended on
+  # 51 markers between them and the rails; with it off their wires stayed as they were and the
+  # route was clean. The new wires then keep the layers' own spacing to those nets.
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getName] ni $rerouted} {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  proc restore_rules {} {
+    foreach {net rule} $::ruled {
+      $net setNonDefaultRule $rule
+    }
+  }
+  report_line "[expr {[llength $ruled] / 2}] untouched nets routed around without their non-default rule, which they get back"
+
   # The detailed router can stop on a pin of a net that was not touched, finding no access point
   # next to a new cell (DRT-1231). That net loses its wires too and the router runs again.
   set drt_options [list -output_drc $::env(FTM_DRC_REPORT) -or_seed 42 -verbose 1]
@@ -119,6 +139,9 @@ if {$step eq "route"} {
     dict for {name net} $stopped {
       if {$name in $rerouted} {
         error "eco: detailed routing found no access point on $name, a net the ECO rerouted"
+      }
+      if {[lsearch -exact $ruled $net] >= 0} {
+        error "eco: detailed routing found no access point on $name, which would be routed again without its non-default rule"
       }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -144,10 +167,12 @@ if {$step eq "route"} {
   report_line "$markers DRC markers after detailed routing, $unrouted nets without wires"
   if {$markers || $unrouted} {
     # The failed database is kept beside the output for inspection, never in its place.
+    restore_rules
     write_db $::env(FTM_ODB_OUT).failed
     error "eco: routing left $markers DRC markers and $unrouted nets without wires (database in [file tail $::env(FTM_ODB_OUT)].failed)"
   }
 
+  restore_rules
   write_db $::env(FTM_ODB_OUT)
   exit 0
 }
