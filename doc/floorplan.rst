@@ -457,7 +457,7 @@ The repair itself holds both modes in one session, each at both corners.
 Setup misses at SS are mended by Vt swaps alone: a cell on the worst failing
 path moves one Vt faster, the swap that gains the endpoint most first. The
 flavours share their layouts apart from the implant, so no wire changes.
-Hold at FF is then brought to ``FTM_ECO_HOLD_MARGIN`` (3 ps, ``flow/eco.mk``)
+Hold at FF is then brought to ``FTM_ECO_HOLD_MARGIN`` (8 ps, ``flow/eco.mk``)
 in both modes, first by the same kind of swap the other way: a cell on the
 data path of a miss moves one Vt slower, the swap that gains the endpoint
 most first, while every path through the cell keeps 5 ps of setup. Swaps
@@ -471,13 +471,27 @@ block is extracted again. The new cells are legalized with every other cell
 locked, and the detailed router, in a session of its own, routes only the
 nets that the repair touched, whose wires are taken off first. It still
 reads the whole block and needs about 22 GB, however few the nets, and it
-does not run when no cell was added. Where the router stops with
+does not run when no cell was added. Nets with a non-default rule that the
+repair did not touch, the clock tree's upper nets, lose the rule for the
+router's session and get it back before the database is written. With the
+rule on, the router took up 16 of the 19 such nets and stopped on 51 markers
+between them and the rails; with it off, their wires stay as they are and
+the new wires keep the layers' own spacing to them (run record "After release
+1.1"). Where the router stops with
 DRT-1231 on a pin of a net that was not touched, that net loses its wires
 too and the router runs again. The block is then extracted again and each
 mode timed alone once more, and the stage fails on any setup or hold miss
 in either mode, on a router marker, or on a net left without wires. The
 resizer names the delay cells ``eco_holdN``, and ``scripts/hold_buffers.tcl``
 counts them with the tree stage's ``holdN``.
+
+The margin was 3 ps for release 1.1, which left +3.7 ps of hold at
+sign-off. The sign-off command's notes on closing report hold inside a block
+reading 4 to 6 ps worse in a chip's flat timing on this kit, and on release
+1.1 the ECO's own timing read hold within 0.3 ps of sign-off (+3.41 against
++3.65 ps in ``func``). A margin of 8 ps covers the 4 to 6 ps that flat
+timing can lose, with 2 ps for the difference between the ECO and sign-off. On release 1.1's routed block
+it took 44 Vt swaps and 32 delay cells.
 
 Leakage recovery
 ----------------

@@ -93,12 +93,40 @@ from the nearest new delay cell, so the router's changes are not confined to
 the new cells' neighbourhood. The router read guides for every net (543,966)
 and ran track assignment over the whole block. Why it takes up the wires of
 the untouched clock nets, and why it cannot then meet their spacing rule
-against the rails where the full route did, we did not find. Two ways remain
-untried: holding the clock nets' wires fixed in the ECO's route session, as
-special wires in a scratch session from the DEF, and giving the router guides
-for the touched nets only. Until one works, the ECO can mend hold only by Vt
-swaps, which here reach about +3.6 ps, and a margin of 8 ps cannot be had
-by the post-route ECO.
+against the rails where the full route did, we did not prove. A reading of
+the router's source (not a test) points at the taper of a wire near a pin:
+the full route marks those pieces tapered and holds them only to the
+layer's spacing, the database keeps no taper flag, and a router that reads
+the wires back would hold the whole net to the double spacing. We did not
+confirm that reading.
+
+The fix follows from the comparison rather than from the reading. In the
+ECO's route session the untouched nets with a non-default rule now lose it
+before the detailed router starts and get it back before the database is
+written. On the same placed database (8 ps margin, eight threads, with a first
+version of the change that printed the first line below):
+
+::
+
+    eco: rule taken off 19 untouched nets for routing
+    eco: detailed routing done at 11.2 min
+    eco: 64 nets rerouted, 0 of them untouched nets where the router found no pin access
+    eco: 0 DRC markers after detailed routing, 0 nets without wires
+
+    nets                         count   wires changed
+    clock, untouched               882               0
+    signal, touched by the ECO      64              64
+    signal, untouched           56,338               2
+
+No clock wire moved, and there was no DRT-1231 this time. The new wires
+keep the layers' own spacing to the clock nets but not the rule's double
+spacing. ``drt::check_drc`` on the routed block and on the ECO's result
+(with the rules back) reports the same 561 markers, none of them new. Those
+561 are what the checker finds on a routed database read back, where the
+router itself reported none and the sign-off DRC passed; it needs 38 GB for
+this block, and a first run beside a detailed route was stopped by the
+kernel for lack of memory. The change is commit 056e8be. The ECO also stops
+if DRT-1231 would make it reroute a net with a rule.
 
 Setup from the tree to the routed block
 ---------------------------------------
@@ -175,3 +203,44 @@ new stamp, ``make views`` on a copy of the clean run's build wrote views equal
 to the committed ones, a second run did nothing, and a change to
 ``flow/views.tcl`` made it run again. An existing build folder reruns every
 stage from the floorplan once under the new stamps.
+
+The 8 ps ECO through sign-off
+-----------------------------
+
+With the fixed route session, ``make signoff FTM_ECO_HOLD_MARGIN=8`` ran on a
+copy of the clean run's build from its routed database (make's ``-o`` kept
+the routed database as it was), at commit 056e8be. The ECO took 44 hold
+swaps and 32 delay cells as above, routed 64 nets clean and read, extracted
+again:
+
+::
+
+    func     SS       eco             13.92      19.98
+    func     FF       eco            208.81       7.95
+    shift    SS       eco            442.63      27.26
+    shift    FF       eco            661.77       8.08
+
+Leakage recovery ended at +5.01 ps of setup and +10.09 ps of hold, with the
+same Vt shares within 0.02 points (RVT 92.02%, LVT 3.94%, SLVT 4.04% of
+cells). The sign-off run passed every check but ``rebuilt``, which compared
+the committed views of release 1.1 with the new ones and failed, as it
+should. Its ``record`` compared with release 1.1's figures and passed:
+
+::
+
+    setup_slack_ns=0.005006 hold_slack_ns=0.01017 cell_area_um2=8182.2 power_mw=70.897
+    SIGNOFF FAIL ftm_engine (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+Hold at FF is +10.2 ps in both modes against release 1.1's +3.7 ps, setup
+is unchanged, and the block has 57,002 standard cells, 150 of them hold
+buffers (15 scan, 88 data, 47 other). Clock skew (29 ps), insertion delay
+(314 ps), port skew (15 ps), power (70.9 mW) and drop (2.19% on VSS) are as
+for release 1.1. The ``make signoff`` target's own scripts started a
+rebuild from the floorplan in that copy, because its stamps were written
+under the old stamp format and the sub-make does not inherit ``-o``; we
+stopped it and ran ``make own-checks`` on the same final database, with
+``-o`` on it: scan shift through the eight chains, the four-state check,
+the Vt shares and the floorplan check (14 of 14) passed.
+
+This layout becomes the candidate for release 1.2: ``flow/eco.mk`` now sets
+the margin to 8 ps, and its views and pictures are committed.
