@@ -193,6 +193,15 @@ Runs
      -
      - 51 router
      -
+   * - ECO at 8 ps with the clock nets' rule off for its route, whole sign-off run on a copy of the clean run's build (not recorded; fails only rebuilt against release 1.1's views)
+     - 056e8be
+     - GDS, whole sign-off run
+     - +5.0
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,182
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

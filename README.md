@@ -11,7 +11,8 @@ the slow corner.
 
 ![Routed ftm_engine, M2 to M4](doc/pictures/layout.png)
 
-The routed block of release 1.1 (206.82 x 147.69 um core), lower signal
+The routed block at the head of the repository, release 1.1's layout with
+the 8 ps hold ECO (206.82 x 147.69 um core), lower signal
 metals only. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east. The floorplan document shows the same block coloured by
@@ -21,27 +22,31 @@ unit.
 
 Release 1.1's figures come from its recorded clean run, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of commit 6383dbc, and the release
-run on that build (`runs/16-release-1.1.rst`). Release 1.0's are its
-recorded run's (`runs/10-fourth-pass.rst`). Figures that cross an SRAM rest
-on its typical-only view and are estimates.
+run on that build (`runs/16-release-1.1.rst`, which also compares release
+1.0). The last column is the layout that the head of the repository builds
+since 10d3440: release 1.1's routed database with the ECO's hold margin at
+8 ps. Its figures come from a whole sign-off run on a copy of the clean
+run's build, not recorded, which passed every check but `rebuilt` against
+the views then committed (`runs/17-after-release.rst`). It is not released.
+Figures that cross an SRAM rest on its typical-only view and are estimates.
 
-| Target | Specification | Release 1.1 | Release 1.0 |
+| Target | Specification | Release 1.1 | Head, 8 ps hold ECO (not released) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +2.3 ps func, +236 ps shift |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +19.2 ps func and shift |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift |
 | Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) | 29,203 cycles |
-| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 60,496, 21% over (3,585 hold buffers) |
-| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 55.9%, die 32,095.4 um2 |
-| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | RVT 93.3%, LVT 3.6%, SLVT 3.1% |
-| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | SS 1.33 to 1.02 mW, TT 0.84 to 0.80 mW |
+| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 57,002, 14% over (150 hold buffers) |
+| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 |
+| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | the same within 0.02 points |
+| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | the same |
 | Slew, capacitance, fanout | Liberty limits | met | met |
-| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 41 ps, 317 ps, 19 ps |
-| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 71.1 mW |
-| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.21% |
+| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 29 ps, 314 ps, 15 ps |
+| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 70.9 mW |
+| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.19% |
 | Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 |
 | DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass |
 | Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 80% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 96.7% and 85% |
 
 ## Status
 
@@ -54,7 +59,35 @@ passed. The clean run rebuilt the committed views exactly, and its ECO made
 the same four hold swaps as the stage-by-stage build of the fifth pass.
 Release 1.0 stays signed off at its own commit.
 
-What changed since release 1.0:
+Since release 1.1 the head of the repository builds a different layout, not
+yet released: release 1.1's routed database with the ECO's hold margin at
+8 ps instead of 3 ps (`flow/eco.mk`), so that a chip's flat timing, which
+can read hold inside the block 4 to 6 ps worse, still meets it. The ECO
+makes 44 slower Vt swaps on input buffers and places 32 HB delay cells,
+whose 64 nets it routes clean now that the route session takes the
+non-default rule off the untouched clock nets (floorplan document, ECO).
+Hold at sign-off rises from +3.7 ps to +10.2 ps and the hold buffers from
+118 to 150, while setup, cell area, power, leakage, drop and the clock tree
+stay within 0.1%. Its views and pictures are committed (10d3440). A whole
+sign-off run on a copy of the clean run's build passed every check but
+`rebuilt`, which compared with release 1.1's views, then committed; the own
+scripts passed. Its recorded clean run, started from a fresh clone of
+10d3440, did not finish inside this session: detailed routing ran at about
+half the speed of release 1.1's clean run. It is to be made, with the
+release run, as release 1.2.
+
+What changed since release 1.1, besides the margin and the route session:
+
+- The ECO looks the cells of a path report up through the timer, because the
+  database escapes a flop's brackets; the old lookup stopped the ECO on a
+  flop-to-SI link. A failed ECO route is kept beside the output.
+- Build stamps name build files relative to the build folder, so a copied
+  build reruns nothing, and the views stage is stamped by content.
+- `scripts/sram_clock_offset.tcl` measures the SRAM clock offsets, and
+  `scripts/hold_slacks.tcl` writes setup slack too; the tree-to-route setup
+  difference is in the floorplan document.
+
+What changed from release 1.0 to 1.1:
 
 - Register copies. Every register with more than 32 loads in the SRAM
   interface of more than one SRAM now has registered copies, one per SRAM or
@@ -79,25 +112,20 @@ What changed since release 1.0:
 
 Open items and known weaknesses:
 
-- Hold at FF is +3.7 ps at sign-off, near the ECO's 3 ps margin, as the
-  post-route ECO intends. A change in extraction between our ECO and
-  sign-off larger than that would show as a hold miss. The sign-off
-  command's notes on closing report hold inside a block reading 4 to 6 ps
-  worse in flat timing of a chip than in the block alone on this kit, which
-  is more than this margin. A chip that times the block flat should check
-  hold on the block's paths. An ECO at an 8 ps margin on release 1.1's
-  routed block needed 44 Vt swaps and 32 delay cells, and its routing
-  failed on the markers of the next item (`runs/17-after-release.rst`), so
-  the margin cannot yet be raised by the post-route ECO.
-- On this layout the ECO's detailed router broke the double-spacing rule of
-  the clock tree's upper nets against the supply rails both times it had
-  delay cells to route: 49 markers on the first ECO of the fifth pass, and
-  51 (47 of them clock nets against rails) on the 8 ps trial after the
-  release. The full route of the same block ends clean, and on the rebuilt
-  release 1.0 the ECO routed 741 delay cells clean. The ECO stops on them as it should,
-  and tries Vt swaps first, which mended every endpoint of release 1.1
-  without routing. A layout that needs delay cells will meet these markers.
-  Their cause is not found.
+- Release 1.1's hold at FF is +3.7 ps at sign-off. The sign-off command's
+  notes on closing report hold inside a block reading 4 to 6 ps worse in a
+  chip's flat timing on this kit, which is more than that. The head's 8 ps
+  ECO margin (+10.2 ps at sign-off) covers it but is not released, and it
+  rests on those notes, not on a flat run of our own. A chip that times the
+  block flat should check hold on the block's paths.
+- The ECO's route session takes the non-default rule off the clock tree's
+  upper nets, because with it on the router took up 16 of those 19 nets,
+  none of them touched, and stopped on 51 markers against the rails. New ECO
+  wires therefore keep only the layers' own spacing to those nets, not the
+  rule's double spacing; the head's 64 ECO nets were routed so. Why the
+  router takes them up is not proved; a reading of its source points at the
+  taper of their wires near pins, which the database does not keep
+  (`runs/17-after-release.rst`).
 - The tree stage's 10 ps setup margin does not cover routing by itself. On
   release 1.1 the routed-minus-tree setup difference has a 1% point of
   -35.9 ps (floorplan document, Repair margins); the endpoints near the
@@ -131,8 +159,16 @@ empty folder and ran
     make signoff SIGNOFF_FLAGS=--record
     signoff run signoff/ftm_engine.toml --release
 
-and both gave SIGNOFF PASS. Either release is rebuilt the same way from its
-own commit: clone it, link `build/` to an empty folder and run `make
+and both gave SIGNOFF PASS.
+
+Release 1.2 is to be the head's layout. To make it, clone the commit that
+holds its views (10d3440, or a later commit whose stage inputs and views
+equal it), link `build/` to an empty folder, run the same two commands,
+commit `runs/signoff.csv` from the first and tag the commit that adds it.
+Plan for the ECO's detailed routing of its 64 nets, about 11 minutes on
+eight threads.
+
+Each release is rebuilt the same way from its own commit: clone it, link `build/` to an empty folder and run `make
 signoff`. The flow is pinned at eight
 threads, and release 1.1's clean run repeated the stage-by-stage build's
 databases up to the tree byte for byte, and its ECO report and views
@@ -143,7 +179,8 @@ for up to four hours on a slower one.
 
 ## Own scripts and mutants
 
-The project's own scripts ran in release 1.1's clean run beside the sign-off command:
+The project's own scripts ran in release 1.1's clean run beside the sign-off command, and
+on the head's layout after its unrecorded sign-off run:
 the scan shift simulation pushed a pattern through all eight chains (6 x
 1,184, 1,180 and 198 flops, `scripts/scan_shift.sh`), no control output was
 unknown after reset in the four-state simulation (`scripts/four_state.sh`),
