@@ -9,21 +9,21 @@ Signals route on M2 to M7 and the supply comes in on M9. The streams, the ring
 and the registers are described in the interface description, and this note
 gives what the chip team needs to place, supply, clock and time the block.
 
-The committed views are those of the layout at the head of the repository,
-which is not yet released: release 1.1's routed database with the ECO
-bringing hold at FF to 8 ps, by 44 slower Vt swaps on input buffers and 32
-delay cells (run record "After release 1.1"). Release 1.1's views are those
-of its tag. A whole sign-off run of the head's layout, not recorded, gave
+The committed views are release 1.2's (run record "Release 1.2: hold margin
+for flat timing"): release 1.1's routed database with the ECO bringing hold
+at FF to 8 ps, by 44 slower Vt swaps on input buffers and 32 delay cells.
+Release 1.1's views are those of its tag. Release 1.2's recorded clean run
+gave
 setup +5.0 ps at SS and hold +10.2 ps at FF, a clock skew of 29 ps, an
 insertion delay of 314 ps at SS, a port skew of 15 ps and a drop of 1.38% on
 VDD and 2.19% on VSS. The port arcs below were timed on the fifth pass's
-build and timed again on the head's layout, where each figure of the table
+build and timed again on release 1.2's layout, where each figure of the table
 came out within 0.1 ps. The sections
 below give the fourth pass's figures (release 1.0, run record "Fourth pass
 and the clean sign-off run") only where the later layouts were not
 measured, and say so.
 
-Hold at FF is +10.2 ps at the head's sign-off, with each mode timed alone
+Hold at FF is +10.2 ps at release 1.2's sign-off, with each mode timed alone
 (+3.7 ps for release 1.1).
 The sign-off command's notes on closing report hold inside a block reading
 4 to 6 ps worse in flat timing of a chip than in the block alone, on this
@@ -69,9 +69,9 @@ corner in its own session. The LEF and both Liberty files are committed under
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - the constraints of the two modes
 
-The committed LEF and Liberty files are the head's, written by ``make
-views`` in the build of its unrecorded sign-off run, whose ``rebuilt`` check
-compared them with release 1.1's. Against release 1.1's, 93 entries of each
+The committed LEF and Liberty files are release 1.2's, identical to the
+files in its clean run's build folder, and the clean run's sign-off found
+that they match the build. Against release 1.1's, 93 entries of each
 Liberty view changed, the setup and hold constraints of the input ports
 whose buffers the ECO moved to a slower Vt. No Liberty view is written for the shift mode.
 
@@ -147,7 +147,7 @@ The drop analysis feeds the M9 straps from the chip's bumps in this pattern:
        none is) at four points 4 um apart, three on the top row where the
        straps end
 
-With these bumps as ideal sources the head's unrecorded sign-off run showed a
+With these bumps as ideal sources release 1.2's clean run showed a
 static drop of 1.378% (9.65 mV) on VDD, worst at an SRAM clock buffer near
 (123.3, 86.1) um, and 2.189% (15.3 mV) on VSS, worst at ``u_ram_ing0``. Its
 power on the testbench workload at TT was 70.9 mW, 47.4 mW of it in the SRAMs.
@@ -156,7 +156,7 @@ left out. The drop rests on the SRAM power, which comes from the typical-only
 view, so both drop figures are estimates. Static drops add from the chip's
 supply through its grid and bumps to the block's cells, so the specification's
 3% static drop budget for each rail must leave the block its measured share.
-With the head's figures the drop from the chip's supply to the bumps
+With release 1.2's figures the drop from the chip's supply to the bumps
 may be at most 1.622% on VDD and 0.811% on VSS. The block's share holds only
 for the bump pattern above, and another pattern needs a new drop run on the
 block.
@@ -174,7 +174,7 @@ Clocks
 other. Each has its own tree inside the block, and the Liberty views give each
 clock pin its insertion delay as a min and a max clock tree path, so that the
 chip's tree can balance the block's registers with its own. The registers use
-the rising edge. At SS the head's unrecorded sign-off run gave these figures:
+the rising edge. At SS release 1.2's clean run gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ to 80 ps ahead of their earliest input register at FF, and 101 to 136 ps
 ahead at SS, or 128 to 161 ps ahead of the registers' mean arrival of 314 ps.
 These are early arrivals. The SRAM inputs meet hold at FF with at least
 62.9 ps of slack (``u_ram_ing1``), an estimate, and none of the block's 118
-hold buffers is at an SRAM input. The head's layout has the same clock tree and
+hold buffers is at an SRAM input. Release 1.2 has the same clock tree and
 the same registers at the SRAM inputs, and none of its 150 hold buffers is
 at an SRAM input; its offsets were not measured again.
 
@@ -578,7 +578,7 @@ The block has eight scan chains of SDFH flops:
      - 198
      - ``scan_in[7]``, ``scan_out[7]``
 
-These are the head's chains, which the scan shift simulation checked end
+These are release 1.2's chains, which its clean run's scan shift simulation checked end
 to end. Shift runs both clocks at 100 MHz with ``scan_enable`` and
 ``scan_mode`` high. ``scan_enable`` drives the SE pin of every scan flop and of
 every clock gate, so that shift clocks every gated register, and ``scan_mode``

@@ -202,6 +202,24 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,182
+   * - release 1.2 clean run, make signoff from a fresh clone, recorded, SIGNOFF PASS
+     - 10d3440
+     - GDS, whole sign-off run, recorded
+     - +5.0
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,182
+   * - release 1.2, release run on the clean run's build, SIGNOFF PASS
+     - 10d3440 and its recorded figures (tag v1.2)
+     - whole sign-off run with the release bars
+     - +5.0
+     - 0
+     - +10.2
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,182
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

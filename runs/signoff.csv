@@ -1,12 +1,12 @@
 name,figure,value
 ftm_engine,bench_butterflies,1
 ftm_engine,bench_measurement_cycles,29203
-ftm_engine,cell_area_um2,8180.33
+ftm_engine,cell_area_um2,8182.19
 ftm_engine,core_area_um2,30545.2
 ftm_engine,die_area_um2,32095.4
 ftm_engine,excepted_endpoints,1548
 ftm_engine,exceptions,16
-ftm_engine,hold_slack_ns,0.003652
+ftm_engine,hold_slack_ns,0.01017
 ftm_engine,max_delays_ns,1
 ftm_engine,measurement_cycle_margin,6097
 ftm_engine,period_ns,1
@@ -14,4 +14,4 @@ ftm_engine,power_mw,70.8971
 ftm_engine,setup_slack_ns,0.005006
 ftm_engine,synth_cells,55701
 ftm_engine,timed_endpoints,35770
-ftm_engine,wire_length_um,435767
+ftm_engine,wire_length_um,435780

@@ -11,8 +11,8 @@ the slow corner.
 
 ![Routed ftm_engine, M2 to M4](doc/pictures/layout.png)
 
-The routed block at the head of the repository, release 1.1's layout with
-the 8 ps hold ECO (206.82 x 147.69 um core), lower signal
+The routed block of release 1.2, release 1.1's layout with the 8 ps hold
+ECO (206.82 x 147.69 um core), lower signal
 metals only. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east. The floorplan document shows the same block coloured by
@@ -20,17 +20,14 @@ unit.
 
 ## Targets
 
-Release 1.1's figures come from its recorded clean run, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 6383dbc, and the release
-run on that build (`runs/16-release-1.1.rst`, which also compares release
-1.0). The last column is the layout that the head of the repository builds
-since 10d3440: release 1.1's routed database with the ECO's hold margin at
-8 ps. Its figures come from a whole sign-off run on a copy of the clean
-run's build, not recorded, which passed every check but `rebuilt` against
-the views then committed (`runs/17-after-release.rst`). It is not released.
-Figures that cross an SRAM rest on its typical-only view and are estimates.
+Release 1.2's figures come from its recorded clean run, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 10d3440, and the release
+run on that build (`runs/18-release-1.2.rst`). Release 1.1's come from its
+own clean run at 6383dbc (`runs/16-release-1.1.rst`, which also compares
+release 1.0). Figures that cross an SRAM rest on its typical-only view and
+are estimates.
 
-| Target | Specification | Release 1.1 | Head, 8 ps hold ECO (not released) |
+| Target | Specification | Release 1.1 | Release 1.2 |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift |
@@ -46,37 +43,29 @@ Figures that cross an SRAM rest on its typical-only view and are estimates.
 | Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 |
 | DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass |
 | Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 96.7% and 85% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 85% |
 
 ## Status
 
-Release 1.1 is signed off. Its clean run built every stage from a fresh
-clone of 6383dbc in 67 minutes on eight threads and gave SIGNOFF PASS (29
-checks passed, `record` written rather than compared), with every one of
-the project's own scripts passing. The release run on the same build, with
-the recorded figures and nothing pending, gave SIGNOFF PASS with 30 checks
-passed. The clean run rebuilt the committed views exactly, and its ECO made
-the same four hold swaps as the stage-by-stage build of the fifth pass.
-Release 1.0 stays signed off at its own commit.
+Release 1.2 is signed off. Its clean run built every stage from a fresh
+clone of 10d3440 in 121 minutes on eight threads and gave SIGNOFF PASS, with
+every one of the project's own scripts passing, and the release run on the
+same build, with the recorded figures and nothing pending, gave SIGNOFF PASS
+with 30 checks passed (14.8 minutes). Releases 1.1 and 1.0 stay signed off
+at their own commits.
 
-Since release 1.1 the head of the repository builds a different layout, not
-yet released: release 1.1's routed database with the ECO's hold margin at
-8 ps instead of 3 ps (`flow/eco.mk`), so that a chip's flat timing, which
-can read hold inside the block 4 to 6 ps worse, still meets it. The ECO
-makes 44 slower Vt swaps on input buffers and places 32 HB delay cells,
-whose 64 nets it routes clean now that the route session takes the
-non-default rule off the untouched clock nets (floorplan document, ECO).
-Hold at sign-off rises from +3.7 ps to +10.2 ps and the hold buffers from
-118 to 150, while setup, cell area, power, leakage, drop and the clock tree
-stay within 0.1%. Its views and pictures are committed (10d3440). A whole
-sign-off run on a copy of the clean run's build passed every check but
-`rebuilt`, which compared with release 1.1's views, then committed; the own
-scripts passed. Its recorded clean run, started from a fresh clone of
-10d3440, did not finish inside this session: detailed routing ran at about
-half the speed of release 1.1's clean run. It is to be made, with the
-release run, as release 1.2.
+Release 1.2 is release 1.1's layout up to the routed database, with the
+ECO's hold margin at 8 ps instead of 3 ps (`flow/eco.mk`), so that a chip's
+flat timing, which can read hold inside the block 4 to 6 ps worse, still
+meets it. The ECO makes 44 slower Vt swaps on input buffers and places 32
+HB delay cells, whose 64 nets it routes clean now that the route session
+takes the non-default rule off the untouched clock nets (floorplan
+document, ECO). Hold at sign-off rises from +3.7 ps to +10.2 ps and the hold
+buffers from 118 to 150, while setup, cell area, power, leakage, drop and
+the clock tree stay within 0.1%. The clean run repeated the ECO report of
+the earlier unrecorded run of this layout exactly.
 
-What changed since release 1.1, besides the margin and the route session:
+What changed from release 1.1 to 1.2, besides the margin and the route session:
 
 - The ECO looks the cells of a path report up through the timer, because the
   database escapes a flop's brackets; the old lookup stopped the ECO on a
@@ -114,15 +103,15 @@ Open items and known weaknesses:
 
 - Release 1.1's hold at FF is +3.7 ps at sign-off. The sign-off command's
   notes on closing report hold inside a block reading 4 to 6 ps worse in a
-  chip's flat timing on this kit, which is more than that. The head's 8 ps
-  ECO margin (+10.2 ps at sign-off) covers it but is not released, and it
-  rests on those notes, not on a flat run of our own. A chip that times the
+  chip's flat timing on this kit, which is more than that. Release 1.2's
+  8 ps ECO margin (+10.2 ps at sign-off) covers it, but it rests on those
+  notes, not on a flat run of our own. A chip that times the
   block flat should check hold on the block's paths.
 - The ECO's route session takes the non-default rule off the clock tree's
   upper nets, because with it on the router took up 16 of those 19 nets,
   none of them touched, and stopped on 51 markers against the rails. New ECO
   wires therefore keep only the layers' own spacing to those nets, not the
-  rule's double spacing; the head's 64 ECO nets were routed so. Why the
+  rule's double spacing; release 1.2's 64 ECO nets were routed so. Why the
   router takes them up is not proved; a reading of its source points at the
   taper of their wires near pins, which the database does not keep
   (`runs/17-after-release.rst`).
@@ -161,12 +150,14 @@ empty folder and ran
 
 and both gave SIGNOFF PASS.
 
-Release 1.2 is to be the head's layout. To make it, clone the commit that
-holds its views (10d3440, or a later commit whose stage inputs and views
-equal it), link `build/` to an empty folder, run the same two commands,
-commit `runs/signoff.csv` from the first and tag the commit that adds it.
-Plan for the ECO's detailed routing of its 64 nets, about 11 minutes on
-eight threads.
+Release 1.2 is the commit tagged `v1.2`. It adds the clean run's
+`runs/signoff.csv`, its run record, its rows in the run table, this README
+and the integration notes' figures to 10d3440's line; its stage inputs and
+views equal 10d3440's, and between the two only the README, the integration
+notes and the run records changed. The clean run cloned 10d3440 and ran the
+same two commands, and both gave SIGNOFF PASS. It took 121 minutes, about
+twice release 1.1's on the same machine, most of the difference in detailed
+routing (47 against 24 minutes).
 
 Each release is rebuilt the same way from its own commit: clone it, link `build/` to an empty folder and run `make
 signoff`. The flow is pinned at eight
@@ -179,8 +170,7 @@ for up to four hours on a slower one.
 
 ## Own scripts and mutants
 
-The project's own scripts ran in release 1.1's clean run beside the sign-off command, and
-on the head's layout after its unrecorded sign-off run:
+The project's own scripts ran in release 1.2's clean run beside the sign-off command:
 the scan shift simulation pushed a pattern through all eight chains (6 x
 1,184, 1,180 and 198 flops, `scripts/scan_shift.sh`), no control output was
 unknown after reset in the four-state simulation (`scripts/four_state.sh`),
@@ -194,9 +184,10 @@ least at FF, `runs/17-after-release.rst`), and `scripts/hold_slacks.tcl`
 with `scripts/hold_difference.py` compare tree and routed slack, hold or
 setup, endpoint by endpoint.
 
-The clean run's mutant draw left four mutants alive, the same as on the
-fifth pass's unrecorded run, and
-a draw on 6516e98 left a fifth (`peak_before`). `tests/formal/run.sh` proves
+Release 1.2's clean run left five mutants of the same draw alive: the four
+of release 1.1's clean run and `peak_before` (mutant 4), which release 1.1's
+run had judged equivalent and which a draw on 6516e98 had also left. The
+RTL is the same in both runs, and we did not find why that verdict changed. `tests/formal/run.sh` proves
 each of them equal to the original unit at its ports, from reset and for
 every input sequence, and shows each proof refuting a mutation that does
 change the ports. Its last run passed 13 of 13 in 11 minutes
