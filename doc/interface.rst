@@ -307,9 +307,25 @@ third. ``result_data`` is ``{flags[15:0], time[47:0]}``.
    * - 8
      - ``EARLIEST_CHAIN``
      - beat 0 only: the chain that gave the earliest arrival
-   * - 15:9
+   * - 9
+     - ``CLIPPED``
+     - from release 1.3: an estimate part of the chain was at full scale
+       (beat 0: in some measured chain); 0 in releases 1.0 to 1.2
+   * - 15:10
      -
      - 0
+
+``CLIPPED`` is 1 on beat 1 when some beat that the frame took into its
+measurement carried ``i0`` or ``q0`` of -32,768 or +32,767, and on beat 2 when
+some such beat carried ``i1`` or ``q1`` at full scale and ``TWO_CHAINS`` was 1
+for the frame. Beat 0 carries the OR of beats 1 and 2. The beats taken are the
+frame's first beat up to and including an early ``est_last``, or its first
+``N`` beats. Discarded beats (those of a late frame after beat ``N`` - 1 and
+those outside a frame) never count, and neither do the beats of a frame cut by
+a new ``est_first``. The flag is set with ``FRAMING_ERROR`` and
+``TIMESTAMP_MISSING`` too. For example a one-segment frame with ``i0`` =
++32,767 on its last beat, beat 511, gives ``CLIPPED`` on beats 0 and 1, and
+one whose only full-scale part is on beat 600 of a late frame gives none.
 
 ``time`` is the timestamp plus the arrival in picoseconds, modulo 2^48. Where
 ``FOUND`` is 0 the arrival is 0 and ``time`` equals the timestamp. The MAC must
@@ -407,7 +423,8 @@ Registers
      - ``LAST_FLAGS``
      - RO
      - 0
-     - flags of beat 0 of the latest result
+     - flags of beat 0 of the latest result, ``CLIPPED`` in bit 9 from
+       release 1.3
    * - 0x0A
      - ``DISCARD_COUNT``
      - RO

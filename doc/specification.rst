@@ -160,6 +160,32 @@ For example a single path at 100 ns (32 taps) gives ``s8`` = -262,144
 (-1,024 a tone), a peak at tap 0 and an arrival of +2,048 in 1/64 tap, which
 is 100,000 ps.
 
+Clipped estimates
+~~~~~~~~~~~~~~~~~
+
+From release 1.3 each result reports whether the frame's estimates were at
+full scale. An estimate part of -32,768 or +32,767 means that the PHY's
+transform clipped, and a first path found on a clipped response can be
+several taps off. The flag ``CLIPPED`` (bit 9) is set on beat 1 when some beat
+that the frame took into its measurement had ``i0`` or ``q0`` at full scale,
+and on beat 2 when some such beat had ``i1`` or ``q1`` at full scale and the
+frame's ``TWO_CHAINS`` is 1. Beat 0 carries the OR of beats 1 and 2.
+
+The beats that count are those that the frame takes into the ingress SRAMs.
+They run from the first beat up to and including the one with ``est_last``
+when that comes early, or the first ``N`` beats otherwise. The discarded beats
+of a late frame and beats outside a frame never count, and a frame cut by a
+new first beat passes nothing to the new frame. The flag is reported with
+``FRAMING_ERROR`` and ``TIMESTAMP_MISSING`` as well, because it describes the
+estimates that came in and not the search. Values one step inside full scale
+(-32,767 and +32,766) do not count.
+
+For example a two-chain frame of 1,024 beats whose beat 700 carries
+``q1`` = -32,768, and no other full-scale part, gives ``CLIPPED`` 0 on beat 1
+and 1 on beats 0 and 2, and ``LAST_FLAGS`` then reads bit 9 set. The same
+frame with ``TWO_CHAINS`` 0 gives 0 on all three beats. Releases 1.0 to 1.2
+give 0 in bit 9.
+
 Structure
 ---------
 
@@ -172,7 +198,8 @@ Structure
      - skid buffer on the estimate port, framing, four tones a chain into one
        128-bit word, writes ING0 (chain 0) and ING1 (chain 1) every fourth
        beat, latches the frame's configuration at its first beat, keeps the
-       numbers of dropped frames
+       numbers of dropped frames and, from release 1.3, one clipping bit a
+       chain for the frame
    * - ``offset_sequencer``
      - runs pass 1 and pass 2 through ``cordic``, ``phase_unwrap`` and
        ``line_fit``, keeps the rotation angle, writes set A with zero fill
