@@ -143,7 +143,8 @@ eco: $(OUT)/eco.odb
 include flow/eco.mk
 ECO_INPUTS = constraints/shift.sdc flow/eco.mk flow/extract.tcl flow/eco.tcl
 # A margin given on the command line counts too.
-ECO_SETTINGS = $(if $(FTM_ECO_HOLD_MARGIN),FTM_ECO_HOLD_MARGIN=$(FTM_ECO_HOLD_MARGIN))
+ECO_SETTINGS = $(if $(FTM_ECO_HOLD_MARGIN),FTM_ECO_HOLD_MARGIN=$(FTM_ECO_HOLD_MARGIN)) \
+  $(if $(filter-out 0,$(FTM_ECO_SETUP_MARGIN)),FTM_ECO_SETUP_MARGIN=$(FTM_ECO_SETUP_MARGIN))
 
 $(OUT)/.eco.stamp: $(OUT)/route.odb FORCE
 	$(call stamp,$(COMMON_INPUTS) $(ECO_INPUTS) $(OUT)/route.odb,$(DONT_USE) $(ECO_SETTINGS))
@@ -151,19 +152,20 @@ $(OUT)/.eco.stamp: $(OUT)/route.odb FORCE
 ECO_ENV = $(CHECK_ENV) FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_DONT_USE="$(DONT_USE)" \
   FTM_REPORT=$(OUT)/eco.rpt
 
-# $(1) before or check (only a check fails on a miss), $(2) database, $(3) parasitics, $(4) its name in the report
+# $(1) before or check (only a check fails on a miss), $(2) database, $(3) parasitics, $(4) its name in the
+# report, $(5) the folder of the report and log
 define eco_timing
 	status=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    libs="$(call ORFS_VAR,SLOW_LIB_FILES)"; \
 	    if [ $$corner = FF ]; then libs="$(call ORFS_VAR,FAST_LIB_FILES)"; fi; \
-	    $(ECO_ENV) FTM_STEP=$(1) FTM_ODB_IN=$(2) FTM_SPEF=$(3) FTM_LABEL=$(4) FTM_MODE=$$mode \
+	    $(ECO_ENV) FTM_REPORT=$(5)/eco.rpt FTM_STEP=$(1) FTM_ODB_IN=$(2) FTM_SPEF=$(3) FTM_LABEL=$(4) FTM_MODE=$$mode \
 	      FTM_SDC=$(ROOT)/constraints/$$mode.sdc FTM_CORNER=$$corner FTM_LIBS="$$libs" \
-	      $(OPENROAD) flow/eco.tcl >> $(OUT)/eco_timing.log 2>&1 || status=1; \
+	      $(OPENROAD) flow/eco.tcl >> $(5)/eco_timing.log 2>&1 || status=1; \
 	  done; \
 	done; \
-	if [ $$status != 0 ]; then rm -f $@.new; cat $(OUT)/eco.rpt; tail -20 $(OUT)/eco_timing.log; exit 1; fi
+	if [ $$status != 0 ]; then rm -f $@.new; cat $(5)/eco.rpt; tail -20 $(5)/eco_timing.log; exit 1; fi
 endef
 
 $(OUT)/eco.odb: $(OUT)/.eco.stamp
@@ -172,16 +174,16 @@ $(OUT)/eco.odb: $(OUT)/.eco.stamp
 	  $(OPENROAD) flow/extract.tcl > $(OUT)/extract.log 2>&1 || { tail -20 $(OUT)/extract.log; exit 1; }
 	printf 'Worst slack of each mode and corner, each timed alone, ps\n%-8s %-8s %-10s %10s %10s\n' \
 	  mode corner database setup hold > $(OUT)/eco.rpt
-	$(call eco_timing,before,$(OUT)/route.odb,$(OUT)/route.spef,routed)
+	$(call eco_timing,before,$(OUT)/route.odb,$(OUT)/route.spef,routed,$(OUT))
 	$(ECO_ENV) FTM_STEP=repair FTM_ODB_IN=$(OUT)/route.odb FTM_SPEF=$(OUT)/route.spef FTM_ODB_OUT=$(OUT)/eco_placed.odb \
-	  FTM_ECO_HOLD_MARGIN=$(FTM_ECO_HOLD_MARGIN) \
+	  FTM_ECO_HOLD_MARGIN=$(FTM_ECO_HOLD_MARGIN) FTM_ECO_SETUP_MARGIN=$(FTM_ECO_SETUP_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl > $(OUT)/eco.log 2>&1 || { tail -20 $(OUT)/eco.log; exit 1; }
 	$(ECO_ENV) FTM_STEP=route FTM_ODB_IN=$(OUT)/eco_placed.odb FTM_ODB_OUT=$@.new FTM_DRC_REPORT=$(OUT)/eco_drc.rpt \
 	  $(OPENROAD) flow/eco.tcl > $(OUT)/eco_route.log 2>&1 || { rm -f $@.new; tail -20 $(OUT)/eco_route.log; exit 1; }
 	FTM_PLATFORM_DIR=$(call ORFS_VAR,PLATFORM_DIR) FTM_ODB_IN=$@.new FTM_SPEF=$(OUT)/eco.spef \
 	  $(OPENROAD) flow/extract.tcl >> $(OUT)/extract.log 2>&1 || { rm -f $@.new; tail -20 $(OUT)/extract.log; exit 1; }
 	printf '\nAfter the ECO, extracted again\n' >> $(OUT)/eco.rpt
-	$(call eco_timing,check,$@.new,$(OUT)/eco.spef,eco)
+	$(call eco_timing,check,$@.new,$(OUT)/eco.spef,eco,$(OUT))
 	mv $@.new $@
 	cat $(OUT)/eco.rpt
 
@@ -283,6 +285,9 @@ ci:
 ci-function: model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci_function
 	scripts/four_state.sh
+	$(MAKE) clipping-source
+	cd build/clipping/src && $(PYTHON) tests/test_model.py
+	signoff run signoff/ftm_engine_clipping.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_clipping
 
 # CI's layout goes to its own folder, so that its fast placement never feeds the full flow.
 CI_BUILD ?= build/ci
@@ -311,15 +316,21 @@ $(OUT)/views/ftm_engine.lef: $(OUT)/.views.stamp
 	cp $(OUT)/final.gds $(OUT)/views/ftm_engine.gds
 	cp constraints/func.sdc constraints/shift.sdc $(OUT)/views/
 
-# sign-off: every stage from a clean build, then the whole command and the project's own scripts side by side
-# The bumps feed the M9 straps of the routed block, so their points follow its outline.
-signoff: final views
+# sign-off: every stage of the base and of the ECO from a clean build, then the whole command on both
+# configurations in turn, with the project's own scripts on both beside it
+# The bumps feed the M9 straps of the routed block, so their points follow its outline, which the
+# ECO keeps.
+signoff: final views clipping-views
 	FTM_ODB=$(OUT)/final.odb FTM_OUT=signoff/power_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 	$(MAKE) own-checks > $(OUT)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) clipping-checks > $(CLIP)/own_checks.log 2>&1 & clipping=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ftm_engine_clipping.toml -D build=$(CLIP_BUILD) -D base=$(BUILD) -j 8 \
+	  --out $(SIGNOFF_OUT)/ftm_engine_clipping $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
-	cat $(OUT)/own_checks.log; \
+	wait $$clipping || status=1; \
+	cat $(OUT)/own_checks.log $(CLIP)/own_checks.log; \
 	exit $$status
 
 own-checks: $(OUT)/final.gds
@@ -335,6 +346,8 @@ own-checks: $(OUT)/final.gds
 # The unit picture in the floorplan document, from the final database
 pictures: $(OUT)/final.odb
 	$(PYTHON_EXE) scripts/unit_picture.py $(OUT)/final.odb doc/pictures/units.png
+
+include eco/clipping.mk
 
 clean:
 	rm -rf $(OUT)

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and it was reviewed a second time later by
 reading it against the requirements. A third review read the interface and
-the units, as changed after the second, against the requirements. Each row below is a failing case that
+the units, as changed after the second, against the requirements. The plan
+of release 1.3, the clipping flag as a functional ECO, was reviewed the same
+way before its work began. Each row below is a failing case that
 held for the plan, its severity, what we changed, and the test or run that
 covers it. Test names are the testbench's runs (``+test=NAME``), the unit
 benches under ``tests/unit/`` and the model tests in ``tests/test_model.py``.
@@ -182,3 +184,50 @@ review and passes on the fixed RTL.
      - The whole configuration is latched once, at the edge that accepts
        the first beat, and carried with the frame.
      - bench ``config_edge``
+
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 8 32 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Release 1.2's leakage recovery left endpoints at its 5 ps setup
+       floor. A clock leaf that gains a new register moves the clock of
+       every register on it by a few ps, so one of them reads +3 ps, and a
+       setup repair that takes only negative slack leaves it there. A
+       +5 ps setup or +8 ps hold bar at sign-off then fails by design,
+       since the hold repair stops at 8 ps by its own timing and sign-off
+       can read 2 ps less.
+     - medium
+     - The timing targets are the limits' (slack of at least 0). The ECO
+       repairs hold to its 8 ps margin and setup to a 5 ps margin of its
+       own (``FTM_ECO_SETUP_MARGIN``), and both sets of figures are
+       reported side by side.
+     - ECO report ``build/clipping/eco.rpt``; sign-off ``slack`` of
+       ``ftm_engine_clipping``; run record of release 1.3
+   * - ``result_data[63:57]`` leave one register, loaded with 0 at every
+       beat and without a reset, through one inverter. The ECO must move
+       bit 57's port buffer off that register, and a new register under a
+       bit-57 name could collide with the merged one's name and pair the
+       wrong registers in equivalence.
+     - medium
+     - The ECO finds every point that the change takes over from the
+       patched netlist, lists each one's driver in the block by query
+       before it edits, moves the port buffer of bit 57, and renames any
+       register of the block that holds a new register's name.
+     - sign-off ``equiv`` and ``frozen`` of ``ftm_engine_clipping``; the
+       points table in ``eco.rpt``
+   * - The plan put fill back at the end of the functional change and ran
+       the hold and setup ECO after it, but that ECO stops on any FILLER or
+       DECAP cell in its input.
+     - medium
+     - Fill and decap come out once. The change and the hold and setup
+       repair both run on that database, and fill goes back after the last
+       routing.
+     - ``make clipping`` (the repair refuses fill); sign-off ``placement``
+       and ``frozen`` of ``ftm_engine_clipping``

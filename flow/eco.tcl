@@ -4,7 +4,7 @@ set step $::env(FTM_STEP)
 set needed(before) {FTM_ROOT FTM_PLATFORM_DIR FTM_LIBS FTM_CORNER FTM_MODE FTM_SDC FTM_ODB_IN FTM_SPEF FTM_REPORT FTM_LABEL}
 set needed(check) $needed(before)
 set needed(repair) {FTM_ROOT FTM_PLATFORM_DIR FTM_SLOW_LIBS FTM_FAST_LIBS FTM_DONT_USE FTM_ODB_IN FTM_ODB_OUT FTM_SPEF
-  FTM_REPORT FTM_ECO_HOLD_MARGIN}
+  FTM_REPORT FTM_ECO_HOLD_MARGIN FTM_ECO_SETUP_MARGIN}
 set needed(route) {FTM_ODB_IN FTM_ODB_OUT FTM_REPORT FTM_DRC_REPORT}
 if {![info exists needed($step)]} {
   error "eco: FTM_STEP is $step, not before, repair, route or check"
@@ -241,11 +241,14 @@ report_line [format "%-28s %11s %11s %11s %11s" "" SS SS FF FF]
 report_session "routed database"
 
 # setup repair
-# A cell on the worst failing path moves one Vt faster (RVT to LVT, LVT to SLVT), the swap that
-# gains the endpoint most first, until no setup path fails. The flavours share their pins and
-# wires, so no net is rerouted. We swap with odb rather than repair_timing, because the resizer
-# drives the global router, whose incremental mode takes the wires off every net it touches.
+# A cell on the worst path under the margin moves one Vt faster (RVT to LVT, LVT to SLVT), the
+# swap that gains the endpoint most first, until no setup path is under the margin. The flavours
+# share their pins and wires, so no net is rerouted. We swap with odb rather than repair_timing,
+# because the resizer drives the global router, whose incremental mode takes the wires off every
+# net it touches. An endpoint that no swap helps is left where it is, if it meets timing at all.
+set setup_margin $::env(FTM_ECO_SETUP_MARGIN)
 set swaps {}
+set setup_left {}
 
 proc faster_master {inst} {
   set name [[$inst getMaster] getName]
@@ -302,11 +305,18 @@ proc path_instances {endpoint} {
 }
 
 while {[llength $swaps] < 200} {
-  set path_ends [find_timing_paths -path_delay max -scenes $setup_scenes -slack_max 0 -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $path_ends]} {
+  set path_ends [find_timing_paths -path_delay max -scenes $setup_scenes -slack_max $setup_margin \
+                   -group_path_count [expr {[dict size $setup_left] + 1}] -endpoint_path_count 1]
+  set endpoint ""
+  foreach path_end $path_ends {
+    if {![dict exists $setup_left [get_full_name [$path_end pin]]]} {
+      set endpoint [$path_end pin]
+      break
+    }
+  }
+  if {$endpoint eq ""} {
     break
   }
-  set endpoint [[lindex $path_ends 0] pin]
   set best NULL
   set best_slack [get_property $endpoint slack_max]
   foreach inst [path_instances $endpoint] {
@@ -327,14 +337,24 @@ while {[llength $swaps] < 200} {
       set best_slack $slack
     }
   }
-  if {$best eq "NULL"} {
+  if {$best eq "NULL" && $best_slack < 0} {
     error "eco: no Vt swap on the worst path gains [get_full_name $endpoint]"
+  }
+  if {$best eq "NULL"} {
+    dict set setup_left [get_full_name $endpoint] $best_slack
+    continue
   }
   lappend swaps "[$best getName] [[$best getMaster] getName] to [$best_master getName]"
   $best swapMaster $best_master
 }
 
 report_session "after [llength $swaps] Vt swaps"
+if {[dict size $setup_left]} {
+  report_line "[dict size $setup_left] endpoints left under the setup margin of $setup_margin ps, which no swap helps"
+  dict for {name slack} $setup_left {
+    report_line [format "  %-64s %8.2f ps" $name $slack]
+  }
+}
 
 # hold repair
 # Every endpoint whose hold at FF misses the margin in either mode gets HB delay cells in front

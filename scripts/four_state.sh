@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Four-state simulation in Icarus: no control output may be unknown after reset.
-# Usage: scripts/four_state.sh [NETLIST]   (default: the RTL of design.json)
+# Usage: scripts/four_state.sh [NETLIST]   (default: the RTL of design.json, or of FTM_DESIGN_JSON;
+# FTM_CHECK_OUT names another work folder)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+out=${FTM_CHECK_OUT:-build/four_state}
 mkdir -p "$out"
 command -v iverilog >/dev/null || { echo "four_state: FAIL, iverilog is missing"; exit 1; }
 
@@ -14,7 +15,7 @@ if [ $# -ge 1 ]; then
   sources=("$1" "$out/asap7_cells.v" tests/models/fakeram_256x128.sv)
 else
   # Icarus can't read every SystemVerilog form of the RTL, so Yosys elaborates it first
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("'"${FTM_DESIGN_JSON:-design.json}"'"))["files"]))')
   yosys -q -p "read_slang tests/four_state/cell_boxes.sv ${rtl[*]} --top ftm_engine --empty-blackboxes; hierarchy -top ftm_engine; proc; chformal -remove; bwmuxmap; opt_clean; write_verilog -noattr $out/rtl.v" > "$out/elaborate.log" 2>&1 || {
     tail -5 "$out/elaborate.log"
     echo "four_state: FAIL, the RTL does not elaborate"

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Scan shift simulation in Icarus through every chain of a stitched netlist.
-# Usage: scripts/scan_shift.sh NETLIST
+# Usage: scripts/scan_shift.sh NETLIST   (FTM_CHECK_OUT names another work folder)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:?usage: scripts/scan_shift.sh NETLIST}
-out=build/scan
+out=${FTM_CHECK_OUT:-build/scan}
 mkdir -p "$out"
 test -f "$netlist" || { echo "scan_shift: FAIL, no netlist $netlist"; exit 1; }
 command -v iverilog >/dev/null || { echo "scan_shift: FAIL, iverilog is missing"; exit 1; }
