@@ -410,7 +410,7 @@ index 8786e2c..8ca93da 100644
    assign times[1] = beat_time[0];
    assign times[2] = beat_time[1];
 diff --git a/tb/ftm_engine_tb.sv b/tb/ftm_engine_tb.sv
-index c7e7ff1..7b5f37f 100644
+index c7e7ff1..1256ca8 100644
 --- a/tb/ftm_engine_tb.sv
 +++ b/tb/ftm_engine_tb.sv
 @@ -177,6 +177,30 @@ module ftm_engine_tb;
@@ -617,14 +617,15 @@ index c7e7ff1..7b5f37f 100644
    endtask
  
    task automatic wait_results_within(int count, longint limit, string what);
-@@ -1281,22 +1341,24 @@ module ftm_engine_tb;
+@@ -1281,28 +1341,37 @@ module ftm_engine_tb;
      end
    endtask
  
 -  // A frame of one beat, from idle or cutting an open frame, then a normal frame
-+  // A frame of one beat, from idle or cutting an open frame, then a normal frame. The cut frame is
-+  // at full scale and must not pass CLIPPED on; the one beat from idle carries i1 at full scale.
-   task automatic one_beat_round(bit in_frame_cut, logic [1:0] frame, logic [47:0] shift);
+-  task automatic one_beat_round(bit in_frame_cut, logic [1:0] frame, logic [47:0] shift);
++  // A frame of one beat, from idle or cutting an open frame. The cut frame is at full scale and must
++  // not pass CLIPPED on; the one beat from idle carries i1 at full scale.
++  task automatic one_beat_frame(bit in_frame_cut, logic [1:0] frame, logic [47:0] shift);
      logic [71:0] beat;
      logic [47:0] base = case_mem[ts_list[0]][47:0];
      int          matched_before = beats_matched;
@@ -649,7 +650,20 @@ index c7e7ff1..7b5f37f 100644
      fork
        est_send(beat, taken);
        ts_send(stamp_for(frame + 2'd1, shift));
-@@ -1319,6 +1381,7 @@ module ftm_engine_tb;
+     join
+     wait_results_within(matched_before + 3, 2_000, "one-beat frame");
++  endtask
+ 
++  // A one-beat frame, then a normal frame
++  task automatic one_beat_round(bit in_frame_cut, logic [1:0] frame, logic [47:0] shift);
++    logic [47:0] base = case_mem[ts_list[0]][47:0];
++    int          matched_before = beats_matched;
++
++    one_beat_frame(in_frame_cut, frame, shift);
+     $display("normal frame %0d after the one-beat frame", frame + 2'd2);
+     expect_measurement(frame + 2'd2, base + shift + 48'h1_0000, 1'b0);
+     fork
+@@ -1319,9 +1388,18 @@ module ftm_engine_tb;
      if (where != "idle" && where != "frame" && where != "both") fail($sformatf("unknown +where=%s", where));
      load_case();
      need_one_measurement();
@@ -657,7 +671,18 @@ index c7e7ff1..7b5f37f 100644
      if (where != "frame") one_beat_round(1'b0, 2'd0, 48'h10_0000);
      if (where != "idle") one_beat_round(1'b1, 2'd3, 48'h20_0000);
      check_status(where == "idle" ? 0 : 1);
-@@ -1334,15 +1397,16 @@ module ftm_engine_tb;
++
++    // The last result is one-beat frame 2 with i1 at full scale
++    one_beat_frame(1'b0, 2'd1, 48'h30_0000);
++    wait_ns(1000.0);
++    ring_lock();
++    // CLIPPED, FRAMING_ERROR, frame 2, index 0
++    ring_expect(LAST_FLAGS, {6'd0, 1'b1, 2'b00, 1'b1, 2'b00, 2'd2, 2'd0}, "LAST_FLAGS after a clipped one-beat frame");
++    ring_unlock();
+   endtask
+ 
+   // Frames 0 to 2 are cut by the next first beat and the timestamps of 0 to 3 come only once
+@@ -1334,15 +1412,16 @@ module ftm_engine_tb;
  
      load_case();
      need_one_measurement();
@@ -676,29 +701,92 @@ index c7e7ff1..7b5f37f 100644
          send_beats(0, size, 2'd3);
        end
        begin
-@@ -1461,9 +1525,13 @@ module ftm_engine_tb;
+@@ -1459,33 +1538,41 @@ module ftm_engine_tb;
+   // The frame length is taken by the ingress at the first beat on every design, so it tells which
+   // copy a frame started under. A 512-beat frame under two segments ends early and its
    // FRAMING_ERROR result comes at once; under one segment it is measured, and the next reset cuts it.
-   task automatic probe_copy(int from, int to, int offset, output bit changed);
+-  task automatic probe_copy(int from, int to, int offset, output bit changed);
++  // Both copies have the same TWO_CHAINS. One beat of the frame carries a part that must not set
++  // CLIPPED: i1 at full scale with one chain, q0 one step inside full scale with two.
++  task automatic probe_copy(int from, int to, int offset, bit two_chains, output bit changed);
      logic [71:0] stamp = renumbered(case_mem[ts_list[0]], case_mem[est_list[from]][67:66]);
-+    logic [1:0]  clips = '0;
++    int          marked = (from + to) / 2;
      longint      anchor;
      int          matched_before;
  
-+    // one chain under the old copy
-+    for (int p = from; p <= to; p++) clips |= beat_clips(case_mem[est_list[p]]) & 2'b01;
-+
      ring_lock();
-     set_register(CONTROL, 16'h0001);
+-    set_register(CONTROL, 16'h0001);
++    set_register(CONTROL, {14'd0, two_chains, 1'b1});
      ring_unlock();
-@@ -1471,7 +1539,7 @@ module ftm_engine_tb;
+     wait_ns(300.0);
      restart_core(anchor);
      matched_before = beats_matched;
      for (int i = 0; i < 3; i++)
 -      expected_beats.push_back({i == 2, 9'd0, 1'b1, i == 2, 1'b0, stamp[67:66], 2'(i), stamp[47:0]});
-+      expected_beats.push_back({i == 2, 6'd0, clip_flag(clips, i), 2'd0, 1'b1, i == 2, 1'b0, stamp[67:66], 2'(i), stamp[47:0]});
++      expected_beats.push_back({i == 2, 6'd0, 1'b0, 2'd0, 1'b1, i == 2 && !two_chains, 1'b0, stamp[67:66], 2'(i), stamp[47:0]});
      fork
        ts_send(stamp);
-       start_after_write(anchor, CONTROL, 16'h0000, case_mem[est_list[from]], offset);
+-      start_after_write(anchor, CONTROL, 16'h0000, case_mem[est_list[from]], offset);
++      start_after_write(anchor, CONTROL, {14'd0, two_chains, 1'b0}, case_mem[est_list[from]], offset);
+     join
+     for (int p = from + 1; p <= to; p++) begin
+-      bit taken;
+-      est_send(case_mem[est_list[p]], taken);
++      logic [71:0] record = case_mem[est_list[p]];
++      bit          taken;
++      if (p == marked) begin
++        if (two_chains) record[31:16] = 16'h7FFE;
++        else record[47:32] = 16'h7FFF;
++      end
++      est_send(record, taken);
+     end
+     repeat (300) @(posedge clk);
+     if (beats_matched != matched_before && beats_matched != matched_before + 3)
+       fail($sformatf("probe at %0d edges: %0d of 3 result beats", offset, beats_matched - matched_before));
+     changed = beats_matched == matched_before;
+     expected_beats.delete();
+-    $display("probe at %0d edges after the anchor: %s copy", offset, changed ? "new" : "old");
++    $display("probe at %0d edges after the anchor, %0d chain(s): %s copy", offset, two_chains + 1, changed ? "new" : "old");
+   endtask
+ 
+   // Each write of the case that sits alone between two frames lands in the core copy right after
+@@ -1525,27 +1612,31 @@ module ftm_engine_tb;
+     while (frames < frame_first.size() && write_count[frames] == 1) frames++;
+     if (frames < 2 || frame_last[0] - frame_first[0] != 511)
+       fail($sformatf("+test=%s needs a 512-beat first frame and one write between it and the next", test_name));
++    for (int p = frame_first[0]; p <= frame_last[0]; p++)
++      if (beat_clips(case_mem[est_list[p]]) != 2'b00)
++        fail($sformatf("+test=%s needs a first frame without full-scale parts, as the probes expect CLIPPED 0", test_name));
+ 
+     // Find the first offset whose frame starts under the written copy
+     $display("finding the edge where a write reaches the core copy");
+     latest_old = 1;
+     earliest = CALIBRATION_LIMIT;
+-    probe_copy(frame_first[0], frame_last[0], latest_old, changed);
++    // The first probe, which must see the old copy, has two chains
++    probe_copy(frame_first[0], frame_last[0], latest_old, 1'b1, changed);
+     if (changed) fail("a frame starting right after the anchor used the copy of a write that was not yet sent");
+-    probe_copy(frame_first[0], frame_last[0], earliest, changed);
++    probe_copy(frame_first[0], frame_last[0], earliest, 1'b0, changed);
+     if (!changed) fail($sformatf("a frame starting %0d edges after a write still used the copy before it", earliest));
+     while (earliest - latest_old > 1) begin
+       int middle = (earliest + latest_old) / 2;
+-      probe_copy(frame_first[0], frame_last[0], middle, changed);
++      probe_copy(frame_first[0], frame_last[0], middle, 1'b0, changed);
+       if (changed) earliest = middle;
+       else latest_old = middle;
+     end
+     $display("the write reaches the core copy at edge %0d after the anchor", earliest - 1);
+ 
+     // The frames below are placed by this edge, so it must not move from one reset to the next.
+-    probe_copy(frame_first[0], frame_last[0], earliest - 1, changed);
++    probe_copy(frame_first[0], frame_last[0], earliest - 1, 1'b0, changed);
+     if (changed) fail("a second probe of the same offset saw the new copy, so the edge is not fixed after a core reset");
+-    probe_copy(frame_first[0], frame_last[0], earliest, changed);
++    probe_copy(frame_first[0], frame_last[0], earliest, 1'b0, changed);
+     if (!changed) fail("a second probe of the same offset saw the old copy, so the edge is not fixed after a core reset");
+ 
+     for (int p = 0; p < frame_first[0]; p++) apply_write(case_mem[est_list[p]][23:16], case_mem[est_list[p]][15:0]);
 diff --git a/tests/test_model.py b/tests/test_model.py
 index 36b54c2..f02783c 100644
 --- a/tests/test_model.py
