@@ -493,6 +493,116 @@ reading 4 to 6 ps worse in a chip's flat timing on this kit, and on release
 timing can lose, with 2 ps for the difference between the ECO and sign-off. On release 1.1's routed block
 it took 44 Vt swaps and 32 delay cells.
 
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the ``CLIPPED`` flag to release 1.2's routed block without
+running the flow again. The base's RTL, constraints and scripts stay as they
+are, so ``make`` still builds release 1.2. ``make clipping-source`` copies the
+RTL, model, bench and cases into ``build/clipping/src`` and applies
+``eco/clipping.patch`` there, and ``make clipping-synth`` synthesises the copy
+with the base's own synthesis rules. That netlist is the equivalence reference
+of the ECO's sign-off configuration, ``signoff/ftm_engine_clipping.toml``.
+
+No tool computes the functional patch for us, so ``eco/netlist_cones.py``
+reads it off the two netlists. The new registers are those of the patched
+netlist that the released block lacks. The 31 registers that Yosys numbers
+instead of naming (those kept apart by a keep attribute) take other numbers
+in the patched netlist, and they are paired in order, each pair checked to
+read the same named registers and ports. The points that change are the new
+registers' D pins and every register pin or output port that a new register
+reaches through logic: on release 1.3 that is ``result_data[57]`` and bit 9
+of both ring entries (``u_ring_node.entry_data[9]`` and ``[25]``), whose read
+multiplexer now takes ``LAST_FLAGS`` bit 9. Each point's fan-in cone is traced
+back to register outputs and input ports, and the script writes the cones
+as Tcl lists. The change is 7 registers and 203 gates, with 5 buffers for
+long inputs (below). Most of the gates are
+two copies of the ring's read multiplexer for bit 9, because a cone is
+copied whole rather than merged with the logic the block already has.
+
+``eco/clipping.tcl`` then edits release 1.2's final database:
+
+#. Fill and decap come out (36,207 FILLER and 56,292 DECAP cells), and the
+   incremental global router starts.
+#. Each point's present driver is found and listed. ``result_data[57]``
+   leaves its port buffer ``output218``, which an inverter feeds from the
+   register that the RTL holds at 0 for bits 63 to 57. A register of the
+   block that holds a new register's name would be renamed first; none
+   does.
+#. The registers are made as the scan twin of the patched netlist's flop
+   (SDFHx1 for DFFHQNx1), under its names, and the gates under the patched
+   netlist's names with a ``clipping_`` prefix. A cone input that the block
+   already has is the register's own QN net, or for an input port the net
+   behind its input buffer. Each point is then moved to its new cone, and a
+   gate that drives nothing afterwards goes, with the gates behind it.
+#. Each new cell starts at the mean of the pins it connects, and detailed
+   placement moves it to the nearest free site with every other cell locked.
+   The farthest moved 2.3 um from that estimate. No start cell moves. A cone
+   input whose new loads would lie more than 40 um from its driver feeds
+   them through a BUFx4 at the driver, so that the block's own net gains
+   only a short branch. Without that, ``beat_data[57]``, which release 1.2
+   places 120 um east of the chain 1 compare, reached a slew of 0.37 ns
+   against the limit of 0.32 ns. Five inputs take such a buffer.
+#. Each new register takes the leaf net of the nearest register of its own
+   clock whose clock is not gated, and goes into that register's scan chain
+   just ahead of it (SI from the old predecessor, QN to the register's SI).
+   The ring domain's ``LAST_FLAGS`` bit lands in chain 7 that way, and every
+   ``clk`` register in one of chains 0 to 6.
+#. The nets whose pins changed lose their wires and get new guides, and the
+   database is written.
+
+The detailed router then routes those nets in a session of its own, the same
+session as the hold ECO's, which takes the non-default rule off the 19
+untouched clock nets that carry it and gives it back afterwards. The leaf nets
+that gain a register carry no rule, so none of the change's nets is routed
+under it. The new wires keep the layers' own spacing to the 19 ruled nets,
+not the rule's double spacing, as release 1.2's ECO wires do.
+
+The block is extracted again, each mode timed alone at SS and FF, and the
+base's hold and setup repair runs on the same database, still without fill.
+It repairs hold to 8 ps as for release 1.2, and setup to a margin of 5 ps
+(``FTM_ECO_SETUP_MARGIN``) instead of to 0. A leaf that gains a sink moves
+the clock of every register on it by a few ps, and release 1.2's recovery
+left endpoints at its 5 ps floor, so a repair of negative slack alone could
+leave them at +3 ps. Fill and decap go back only after the last routing,
+because the repair refuses a database with fill, and the final database, GDS
+and views are written as for the base, into ``build/clipping``.
+
+The ECO's sign-off configuration holds the result to release 1.2's final
+database under ``[frozen]``: ports, pin shapes, pin order and outline are
+kept, and no start cell may move. The 11 gates of the ring entries' old
+bit-9 read logic, which drive nothing after the change, are removed and
+listed as exceptions. The check counts no fill or decap cell. Of release
+1.2's 92,499, 392 are not back under the same name, master and place, and
+367 fill cells are new, all where the new cells took sites. The goals bound
+what the change may add, remove and reroute, from the change's own size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells moved
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - cells added
+     - 303
+     - the 215 cells of the change (7 registers, 203 gates, 5 input
+       buffers), and at most four delay cells for each of the 22 endpoints
+       that the change creates or rewires (7 D and 7 SI pins of new
+       registers, 7 SI pins of their successors in the chains, 2 ring entry
+       D pins and 1 port)
+   * - cells removed
+     - 30
+     - the gates that only the two rewired ring entries used, at most 15
+       an entry (11 in all on release 1.3)
+   * - nets rerouted
+     - 936
+     - twice the 380 nets that the change makes or rewires, because the
+       detailed router also moves neighbouring wires, and two nets for each
+       of the 88 delay cells allowed above
+
 Leakage recovery
 ----------------
 

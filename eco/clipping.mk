@@ -8,7 +8,7 @@ CLIP_BUILD ?= build/clipping
 CLIP       := $(abspath $(CLIP_BUILD))
 CLIP_SRC   := $(CLIP)/src
 
-.PHONY: clipping-source clipping-synth clipping clipping-views clipping-checks
+.PHONY: clipping-source clipping-synth clipping clipping-views clipping-checks clipping-picture
 
 # patched copy
 CLIP_COPIED = design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.sh tests/*.py tests/models/*.sv)
@@ -134,3 +134,7 @@ clipping-checks: $(CLIP)/final.gds
 	FTM_ODB=$(CLIP)/final.odb $(OPENROAD) scripts/cell_classes.tcl || status=1; \
 	FTM_ODB=$(CLIP)/final.odb $(OPENROAD) scripts/hold_buffers.tcl || status=1; \
 	exit $$status
+
+# The picture of the ECO's cells in the floorplan document and the run record
+clipping-picture: $(CLIP)/final.gds
+	$(PYTHON_EXE) scripts/eco_picture.py $(CLIP)/final.odb $(CLIP)/cones.tcl $(CLIP)/eco.rpt doc/pictures/clipping_eco.png 900

@@ -249,6 +249,51 @@ for {set pass 0} {$pass < 20} {incr pass} {
 }
 foreach inst [dict keys $added] {
   if {![dict exists $location $inst]} { error "clipping: [$inst getName] connects to nothing placed" }
+}
+
+# long cone inputs
+# A net of the block whose new loads would lie more than 40 um from its driver feeds them
+# through one BUFx4 at the driver, so that the net itself gains one short branch. Release 1.2
+# places beat_data[57] 120 um east of the chain 1 compare, and its SDFHx1 alone gave the new
+# wire a slew of 0.37 ns against the limit of 0.32 ns.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffers 0
+report_line "\nCone inputs buffered at their driver"
+foreach leaf $cone_leaves {
+  set net [dict get $nets [lindex $leaf 0]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $added [$iterm getInst]]} continue
+    lassign [dict get $location [$iterm getInst]] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    lappend loads $iterm
+  }
+  if {$far <= 40 * $dbu} continue
+  set name clipping_buffer[incr buffers]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  dict set added $buffer buffer
+  dict set location $buffer [list $driver_x $driver_y]
+  dict set touched [$output getName] $output
+  report_line [format "  %s drives the %d new loads of %s, the farthest %.1f um from its driver" $name \
+    [llength $loads] [$net getName] [expr {double($far) / $dbu}]]
+}
+
+if {!$buffers} {
+  report_line "  none"
+}
+
+foreach inst [dict keys $added] {
   lassign [dict get $location $inst] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED

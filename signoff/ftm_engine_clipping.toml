@@ -13,10 +13,31 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# The excepted cells are the gates of the two ring entries' old bit-9 read logic, which drive
+# nothing once the entries take the new read multiplexer, and which the ECO removes.
 [frozen]
 start = "$base/final.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-reason = "the flag goes into release 1.2's routed block, whose cells, ports and outline stay where they are"
+except = ["_083231_", "_083232_", "_083233_", "_083234_", "_083235_", "_083236_", "_083237_", "_083238_", "_083239_", "_083344_", "_083345_"]
+reason = "the flag goes into release 1.2's routed block, whose cells, ports and outline stay where they are; the excepted gates are the ring entries' old bit-9 read logic, removed because it drives nothing after the change"
+
+# The ECO's own bounds, from the size of the change (floorplan document, Functional ECO of
+# release 1.3)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 303
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "nets_rerouted"
+max = 936
 
 [[macro]]
 name = "fakeram_256x128"
