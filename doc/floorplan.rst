@@ -573,8 +573,8 @@ database under ``[frozen]``: ports, pin shapes, pin order and outline are
 kept, and no start cell may move. The 11 gates of the ring entries' old
 bit-9 read logic, which drive nothing after the change, are removed and
 listed as exceptions. The check counts no fill or decap cell. Of release
-1.2's 92,499, 392 are not back under the same name, master and place, and
-367 fill cells are new, all where the new cells took sites. The goals bound
+1.2's 92,499, 395 are not back under the same name, master and place, and
+374 fill cells are new, where the new cells took sites. The goals bound
 what the change may add, remove and reroute, from the change's own size:
 
 .. list-table::
