@@ -220,6 +220,24 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,182
+   * - release 1.3 ECO, first build on a copy of release 1.2's build, whole sign-off run (failed: slew on one input, removed gates not excepted, no views, no record)
+     - 341297c
+     - ECO to GDS, whole sign-off run
+     - +5.0
+     - 0
+     - +10.6
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,201
+   * - release 1.3 ECO, second build with input buffers, whole sign-off run (fails only record, which has no row yet)
+     - 29ea7b7, views in 68774db
+     - ECO to GDS, whole sign-off run
+     - +5.0
+     - 0
+     - +10.5
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,202
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

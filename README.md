@@ -114,7 +114,8 @@ Open items and known weaknesses:
   rule's double spacing; release 1.2's 64 ECO nets were routed so. Why the
   router takes them up is not proved; a reading of its source points at the
   taper of their wires near pins, which the database does not keep
-  (`runs/17-after-release.rst`).
+  (`runs/17-after-release.rst`). Release 1.3's ECO routes its 380 nets the
+  same way.
 - The tree stage's 10 ps setup margin does not cover routing by itself. On
   release 1.1 the routed-minus-tree setup difference has a 1% point of
   -35.9 ps (floorplan document, Repair margins); the endpoints near the
@@ -124,6 +125,22 @@ Open items and known weaknesses:
   (`token_group[9][0]`) to 51 loads, and `span_one`, `stage[0]`, `stage[1]`
   and `stage[3]` keep 33 to 82 loads of row and lane arithmetic, which were
   left without copies.
+- Release 1.3's ECO copies each changed point's fan-in cone whole from the
+  patched netlist. The ring's read multiplexer for bit 9 is therefore built
+  twice, once for each ring entry, and not merged with the block's own
+  logic, which makes most of the 203 new gates.
+- The ECO places each new cell at the mean of the pins it connects, so the
+  cones between the west ingress and the east result formatter spread along
+  the band (floorplan document, Functional ECO of release 1.3). A cone input
+  whose new loads lie more than 40 um away takes a buffer at its driver. On
+  `result_ready`'s net that buffer cost the port's path into the new
+  `result_data[57]` register 67 ps, which the setup repair won back with Vt
+  swaps; port nets should be left without one (`runs/19-clipping-eco.rst`).
+- Two hand-made mutants of the new logic survive the patched bench: the
+  clipping bits without their reset, and beats outside a frame counted. By
+  our reasoning neither can change a port, since every first beat loads the
+  bits before a result reads them, but no proof in `tests/formal` covers
+  them yet.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
@@ -210,7 +227,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model tests, `signoff run signoff/ftm_engine.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation of the RTL,
-the flow through global placement, `signoff run --early` on the globally
+then applies the release 1.3 patch to a copy (`make clipping-source`) and
+runs the patched model tests and `signoff run
+signoff/ftm_engine_clipping.toml --only design,bench` on it, and beside
+all that the flow through global placement, `signoff run --early` on the globally
 placed database and the project's floorplan, pin plan, scan and constraint
 checks. The function checks and the flow run side by side. CI places
 globally without the timing-driven and routability passes, in its own build
@@ -219,10 +239,15 @@ never the slack. In a fresh clone with an empty home folder it took 11.5
 minutes (commit 1961e94), and 13 minutes at 958e5dc beside a sign-off run: the flow side about 11 minutes, of it 3 in
 synthesis, 3 in the floorplan with the grid, 3 in placement and 2.5 in the
 early sign-off, and the function side about 8, most of it the 30 mutants.
+With the patched copy's checks added, CI took 7.2 minutes in a fresh clone
+of 29ea7b7 with an empty home folder.
 
 `make signoff` rebuilds every stage (synthesis, floorplan, placement, clock
-tree, routing, ECO, leakage recovery, fill, final database and views) and runs the
-whole sign-off with the project's own scripts. `make pictures` draws the
+tree, routing, ECO, leakage recovery, fill, final database and views), then
+release 1.3's functional ECO on that final database (`make clipping
+clipping-views`), and runs the whole sign-off of both configurations,
+`signoff/ftm_engine.toml` and `signoff/ftm_engine_clipping.toml`, with the
+project's own scripts on both (`make own-checks clipping-checks`). `make pictures` draws the
 unit picture from the final database, and `tests/formal/run.sh` runs the
 mutant proofs and the proofs of the register copies.
 
@@ -243,5 +268,6 @@ PASS from `signoff` counts as signed off.
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, the specification's limits and open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
-| `views/` | hand-off LEF and Liberty at SS and FF, written by `make views` |
+| `eco/` | release 1.3's patch (RTL, model, cases, bench), the cone finder and the functional ECO script |
+| `views/` | hand-off LEF and Liberty at SS and FF, written by `make views`; release 1.3's in `views/clipping/`, written by `make clipping-views` |
 | `runs/` | the run table and a record of each run that decided something |
