@@ -238,6 +238,24 @@ Runs
      - 0 (incremental global route)
      - 0 router, 0 beyond stock
      - 8,202
+   * - release 1.3 clean run, make signoff from a fresh clone, recorded, SIGNOFF PASS in both configurations (the ECO's own checks raced in make and ran right after)
+     - 28976e8
+     - base and ECO to GDS, whole sign-off runs, recorded
+     - +5.0
+     - 0
+     - +10.5
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,202
+   * - release 1.3, release runs of both configurations on the clean run's build, SIGNOFF PASS
+     - 28976e8 and its recorded figures (tag v1.3)
+     - whole sign-off runs with the release bars
+     - +5.0
+     - 0
+     - +10.5
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,202
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

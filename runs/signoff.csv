@@ -15,3 +15,19 @@ ftm_engine,setup_slack_ns,0.005006
 ftm_engine,synth_cells,55701
 ftm_engine,timed_endpoints,35770
 ftm_engine,wire_length_um,435780
+ftm_engine_clipping,bench_butterflies,1
+ftm_engine_clipping,bench_measurement_cycles,29203
+ftm_engine_clipping,cell_area_um2,8201.61
+ftm_engine_clipping,core_area_um2,30545.2
+ftm_engine_clipping,die_area_um2,32095.4
+ftm_engine_clipping,excepted_endpoints,1564
+ftm_engine_clipping,exceptions,16
+ftm_engine_clipping,hold_slack_ns,0.010549
+ftm_engine_clipping,max_delays_ns,1
+ftm_engine_clipping,measurement_cycle_margin,6097
+ftm_engine_clipping,period_ns,1
+ftm_engine_clipping,power_mw,70.9112
+ftm_engine_clipping,setup_slack_ns,0.005006
+ftm_engine_clipping,synth_cells,56884
+ftm_engine_clipping,timed_endpoints,35800
+ftm_engine_clipping,wire_length_um,438523

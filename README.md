@@ -13,57 +13,84 @@ the slow corner.
 
 The routed block of release 1.2, release 1.1's layout with the 8 ps hold
 ECO (206.82 x 147.69 um core), lower signal
-metals only. The six SRAMs stand in pairs along the south edge with their
+metals only. Release 1.3 is the same layout with 215 cells added by a
+functional ECO, which the floorplan document marks. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east. The floorplan document shows the same block coloured by
 unit.
 
 ## Targets
 
-Release 1.2's figures come from its recorded clean run, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 10d3440, and the release
-run on that build (`runs/18-release-1.2.rst`). Release 1.1's come from its
-own clean run at 6383dbc (`runs/16-release-1.1.rst`, which also compares
+Release 1.3's figures come from its recorded clean run, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 28976e8, and the release
+runs on that build (`runs/20-release-1.3.rst`). Release 1.2's come from its
+own clean run at 10d3440 (`runs/18-release-1.2.rst`), and release 1.1's from
+its clean run at 6383dbc (`runs/16-release-1.1.rst`, which also compares
 release 1.0). Figures that cross an SRAM rest on its typical-only view and
 are estimates.
 
-| Target | Specification | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift |
-| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) | 29,203 cycles |
-| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 57,002, 14% over (150 hold buffers) |
-| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 |
-| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | the same within 0.02 points |
-| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | the same |
-| Slew, capacitance, fanout | Liberty limits | met | met |
-| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 29 ps, 314 ps, 15 ps |
-| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 70.9 mW |
-| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.19% |
-| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 |
-| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass |
-| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 85% |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift | +5.0 ps func, +346 ps shift (ECO's own margin 5 ps, met) |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift | +10.5 ps func and shift (ECO's own margin 8 ps, met) |
+| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) | 29,203 cycles | 29,203 cycles |
+| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 57,002, 14% over (150 hold buffers) | 57,206, 14% over: 52,528 logic, 1,519 clock tree, 150 hold buffers, 3,005 other repair buffers, 4 ties |
+| Functional ECO (release 1.3) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | 0 moved; 215 added (at most 303), 11 removed (30), 468 nets rerouted (936) |
+| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | the same die, 54.8% |
+| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | the same within 0.02 points | RVT 91.9%, LVT 4.0%, SLVT 4.1% of cells (91.1%, 5.6%, 3.4% of area) |
+| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | the same | after the ECO SS 1.036, TT 0.806 mW |
+| Slew, capacitance, fanout | Liberty limits | met | met | met |
+| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 29 ps, 314 ps, 15 ps | 29 ps, 315 ps, 15 ps |
+| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 70.9 mW | 70.9 mW |
+| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% |
+| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 | none above M7 |
+| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | 0 and pass |
+| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% | 99.1% and 99.2% (patched bench) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 85% | 96.7% and 85% |
 
 ## Status
 
-Release 1.2 is signed off. Its clean run built every stage from a fresh
-clone of 10d3440 in 121 minutes on eight threads and gave SIGNOFF PASS, with
-every one of the project's own scripts passing, and the release run on the
-same build, with the recorded figures and nothing pending, gave SIGNOFF PASS
-with 30 checks passed (14.8 minutes). Releases 1.1 and 1.0 stay signed off
-at their own commits.
+Release 1.3 is signed off. Its clean run built release 1.2's base and then
+the ECO from a fresh clone of 28976e8 in 126 minutes on eight threads, and
+gave SIGNOFF PASS for both configurations, `ftm_engine` (29 passed) and
+`ftm_engine_clipping` (30 passed). The release runs on the same build, with
+the recorded figures and nothing pending, gave SIGNOFF PASS for both. The
+project's own scripts passed on both, but those of the ECO did not start
+inside `make signoff`: its two background makes raced on a build stamp, and
+we ran `make clipping-checks` in the same build afterwards, which rebuilt
+nothing and passed (`runs/20-release-1.3.rst`). The race is mended after
+the release. Releases 1.2, 1.1 and 1.0 stay signed off at their own commits.
+
+Release 1.3 adds the `CLIPPED` result flag (bit 9, and bit 9 of
+`LAST_FLAGS`), which marks a measurement made from estimates at full scale
+(specification, Clipped estimates). It goes into release 1.2's routed block
+as a functional ECO, and release 1.2's RTL, constraints and flow stay as
+they were, so `make` still builds release 1.2's databases byte for byte.
+The RTL, model and test change is `eco/clipping.patch`, which make applies
+to a copy under `build/clipping`. `eco/netlist_cones.py` finds the new
+registers and the points they change in the patched netlist, and
+`eco/clipping.tcl` builds their cones into the block: 7 registers (scan
+flops on the nearest clock leaf and chain), 203 gates and 5 buffers, with
+no start cell moved. The hold and setup ECO of release 1.2 then repairs
+hold to 8 ps and setup to 5 ps on the same database, with 21 Vt swaps, and
+fill goes back after the last routing (floorplan document, Functional ECO
+of release 1.3; `runs/19-clipping-eco.rst`). The ECO's views are in
+`views/clipping/`; their LEF equals release 1.2's.
+
+What changed from release 1.2 to 1.3, besides the flag:
+
+- The ECO's hold and setup repair takes a setup margin,
+  `FTM_ECO_SETUP_MARGIN`, which is 0 for the base and 5 ps for the
+  functional ECO.
+- `scripts/scan_shift.sh` and `scripts/four_state.sh` take another work
+  folder and design file, and `scripts/cell_classes.tcl` counts the ECO's
+  cells. `scripts/eco_picture.py` draws the ECO's cells.
 
 Release 1.2 is release 1.1's layout up to the routed database, with the
 ECO's hold margin at 8 ps instead of 3 ps (`flow/eco.mk`), so that a chip's
 flat timing, which can read hold inside the block 4 to 6 ps worse, still
-meets it. The ECO makes 44 slower Vt swaps on input buffers and places 32
-HB delay cells, whose 64 nets it routes clean now that the route session
-takes the non-default rule off the untouched clock nets (floorplan
-document, ECO). Hold at sign-off rises from +3.7 ps to +10.2 ps and the hold
-buffers from 118 to 150, while setup, cell area, power, leakage, drop and
-the clock tree stay within 0.1%. The clean run repeated the ECO report of
-the earlier unrecorded run of this layout exactly.
+meets it. Its clean run from a fresh clone of 10d3440 took 121 minutes and
+gave SIGNOFF PASS with every own script passing.
 
 What changed from release 1.1 to 1.2, besides the margin and the route session:
 
@@ -176,6 +203,22 @@ same two commands, and both gave SIGNOFF PASS. It took 121 minutes, about
 twice release 1.1's on the same machine, most of the difference in detailed
 routing (47 against 24 minutes).
 
+Release 1.3 is the commit tagged `v1.3`. It adds the clean run's
+`runs/signoff.csv`, its run record, its rows in the run table and this
+README to 18e5595, whose other files equal 28976e8's. The clean run cloned
+28976e8, linked `build/` to an empty folder and ran
+
+    make signoff SIGNOFF_FLAGS=--record
+    make clipping-checks
+    signoff run signoff/ftm_engine.toml --release
+    signoff run signoff/ftm_engine_clipping.toml --release
+
+and every sign-off run gave SIGNOFF PASS. `make signoff` builds the base
+(release 1.2's databases) and then the ECO on its final database, so
+release 1.3 is rebuilt from its commit by the same command; `make final
+views` alone builds the base, and `make clipping clipping-views` the ECO on
+top of it.
+
 Each release is rebuilt the same way from its own commit: clone it, link `build/` to an empty folder and run `make
 signoff`. The flow is pinned at eight
 threads, and release 1.1's clean run repeated the stage-by-stage build's
@@ -187,10 +230,14 @@ for up to four hours on a slower one.
 
 ## Own scripts and mutants
 
-The project's own scripts ran in release 1.2's clean run beside the sign-off command:
-the scan shift simulation pushed a pattern through all eight chains (6 x
-1,184, 1,180 and 198 flops, `scripts/scan_shift.sh`), no control output was
-unknown after reset in the four-state simulation (`scripts/four_state.sh`),
+The project's own scripts ran in release 1.3's clean run on both
+configurations, those of the ECO right after `make signoff` in the same
+build (see Status). On the base the scan shift simulation pushed a pattern
+through all eight chains (6 x 1,184, 1,180 and 198 flops,
+`scripts/scan_shift.sh`), and on the ECO's netlist through the same chains
+at their new lengths (1,184, 1,184, 1,184, 1,185, 1,186, 1,184, 1,183 and
+199). No control output was unknown after reset in the four-state
+simulation of the base RTL and of the patched RTL (`scripts/four_state.sh`),
 the Vt shares were met (`scripts/vt_share.py`), the floorplan, pin plan and
 scan check passed 14 of 14 (`scripts/check_floorplan.tcl`), and the cell
 classes and hold buffers were counted (`scripts/cell_classes.tcl`,
@@ -201,10 +248,13 @@ least at FF, `runs/17-after-release.rst`), and `scripts/hold_slacks.tcl`
 with `scripts/hold_difference.py` compare tree and routed slack, hold or
 setup, endpoint by endpoint.
 
-Release 1.2's clean run left five mutants of the same draw alive: the four
-of release 1.1's clean run and `peak_before` (mutant 4), which release 1.1's
-run had judged equivalent and which a draw on 6516e98 had also left. The
-RTL is the same in both runs, and we did not find why that verdict changed. `tests/formal/run.sh` proves
+Release 1.3's clean run left four mutants of the draw alive in each
+configuration, those of release 1.1's clean run; the draw put none in the
+new logic, whose hand-made mutants are in `runs/19-clipping-eco.rst`.
+Release 1.2's clean run left a fifth, `peak_before` (mutant 4), which the
+runs of releases 1.1 and 1.3 judged equivalent and which a draw on 6516e98
+had also left. The RTL is the same in these runs, and we did not find why
+that verdict changes. `tests/formal/run.sh` proves
 each of them equal to the original unit at its ports, from reset and for
 every input sequence, and shows each proof refuting a mutation that does
 change the ports. Its last run passed 13 of 13 in 11 minutes
