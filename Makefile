@@ -319,17 +319,19 @@ $(OUT)/views/ftm_engine.lef: $(OUT)/.views.stamp
 # sign-off: every stage of the base and of the ECO from a clean build, then the whole command on both
 # configurations in turn, with the project's own scripts on both beside it
 # The bumps feed the M9 straps of the routed block, so their points follow its outline, which the
-# ECO keeps.
+# ECO keeps. The two sets of own checks run one after the other, because both makes check the
+# base's build stamps, and two of them side by side raced on one in release 1.3's clean run.
 signoff: final views clipping-views
 	FTM_ODB=$(OUT)/final.odb FTM_OUT=signoff/power_sources.toml $(OPENROAD) scripts/bump_sources.tcl
-	$(MAKE) own-checks > $(OUT)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) clipping-checks > $(CLIP)/own_checks.log 2>&1 & clipping=$$!; \
+	( checks=0; \
+	  $(MAKE) own-checks > $(OUT)/own_checks.log 2>&1 || checks=1; \
+	  $(MAKE) clipping-checks > $(CLIP)/own_checks.log 2>&1 || checks=1; \
+	  exit $$checks ) & own=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ftm_engine_clipping.toml -D build=$(CLIP_BUILD) -D base=$(BUILD) -j 8 \
 	  --out $(SIGNOFF_OUT)/ftm_engine_clipping $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
-	wait $$clipping || status=1; \
 	cat $(OUT)/own_checks.log $(CLIP)/own_checks.log; \
 	exit $$status
 

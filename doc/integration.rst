@@ -9,8 +9,24 @@ Signals route on M2 to M7 and the supply comes in on M9. The streams, the ring
 and the registers are described in the interface description, and this note
 gives what the chip team needs to place, supply, clock and time the block.
 
-The committed views are release 1.2's (run record "Release 1.2: hold margin
-for flat timing"): release 1.1's routed database with the ECO bringing hold
+Release 1.3 adds the ``CLIPPED`` result flag by a functional ECO on release
+1.2's routed block (run record "Release 1.3: the clipping flag by functional
+ECO"). Its views are committed under ``views/clipping/`` with the same macro
+name. Its LEF equals release 1.2's, since the ECO keeps every port, pin and
+the outline, so a floorplan made for release 1.2 takes it unchanged. Its
+Liberty views differ from release 1.2's most at ``result_data[57]``, which
+now leaves a register of its own: clock to output is 43 ps shorter at SS and
+15 ps shorter at FF. The ECO's rerouted nets and Vt swaps move the arcs of
+247 pins, 22 of them by more than 5 ps at SS (at most 19.5 ps, at
+``result_data[49]``, then ``result_last`` and ``ring_in_first``) and 8 at FF
+(at most 8.1 ps), so the chip should time release 1.3 with its own views.
+Release 1.3's recorded clean run gave setup +5.0 ps at SS and hold +10.5 ps
+at FF in both modes, a clock skew of 29 ps, an insertion delay of 315 ps at
+SS, a port skew of 15 ps and the same drop. The port arcs tabled below are
+release 1.2's, and release 1.3's differ from them by the amounts above.
+
+The views under ``views/`` are release 1.2's (run record "Release 1.2: hold
+margin for flat timing"): release 1.1's routed database with the ECO bringing hold
 at FF to 8 ps, by 44 slower Vt swaps on input buffers and 32 delay cells.
 Release 1.1's views are those of its tag. Release 1.2's recorded clean run
 gave

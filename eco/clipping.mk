@@ -1,8 +1,4 @@
-# Release 1.3: the estimate clipping flag, a functional ECO on release 1.2's final database
-#
-# The base above stays as it is and builds release 1.2. This part copies the RTL, model, bench
-# and cases into build/clipping/src, applies eco/clipping.patch there, synthesises the copy with
-# the base's synthesis script, and changes release 1.2's final database to match that netlist.
+# Release 1.3: the estimate clipping flag, a functional ECO on the base's final database
 
 CLIP_BUILD ?= build/clipping
 CLIP       := $(abspath $(CLIP_BUILD))

@@ -1,9 +1,4 @@
-# Functional ECO for the estimate clipping flag, on release 1.2's final database
-#
-# The cones that eco/netlist_cones.py found in the patched netlist are built into the block: the
-# new registers under the patched netlist's names, and the gates in front of every point that
-# changes. Fill and decap come out first and go back only after the last routing. Nothing else
-# moves, and only the nets whose pins change lose their wires.
+# Functional ECO of the estimate clipping flag on release 1.2's final database
 
 foreach variable {FTM_ODB_IN FTM_ODB_OUT FTM_CONES FTM_REPORT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {

@@ -1,12 +1,6 @@
-"""Finds what a functional ECO must copy from the patched netlist into the released block.
+"""Cones of a functional ECO, from the patched netlist and the released block's.
 
 Usage: netlist_cones.py PATCHED_NETLIST RELEASED_NETLIST RELEASED_SYNTHESIS OUTPUT_TCL
-
-The new registers are those of the patched netlist that the released block lacks. The points
-that change are their D pins and every register pin or output port that they reach through
-logic. Each point's fan-in cone is traced back to register outputs, input ports and tie cells,
-and the result is written as Tcl lists for eco/clipping.tcl. Gate and net names of the patched
-netlist are kept with a prefix, register names as they are, so that equivalence pairs them.
 """
 
 import re

@@ -1,10 +1,6 @@
-"""Draws a routed ftm_engine with the cells of a functional ECO marked.
+"""Draws a routed ftm_engine with a functional ECO's cells marked.
 
 Usage: $PYTHON_EXE scripts/eco_picture.py DATABASE.odb CONES.tcl ECO_REPORT PICTURE.png [WIDTH]
-
-The new cells are the registers that the cone list names and every cell with its prefix
-(gates and input buffers), and the Vt swaps are read from the ECO report. Each new cell gets a red square of 3 um
-and each swapped cell a blue one, so that they show at the block's scale.
 """
 
 import os
