@@ -59,7 +59,8 @@ project's own scripts passed on both, but those of the ECO did not start
 inside `make signoff`: its two background makes raced on a build stamp, and
 we ran `make clipping-checks` in the same build afterwards, which rebuilt
 nothing and passed (`runs/20-release-1.3.rst`). The race is mended after
-the release. Releases 1.2, 1.1 and 1.0 stay signed off at their own commits.
+the release: since ee72edc `make signoff` runs the two sets of own checks
+one after the other. Releases 1.2, 1.1 and 1.0 stay signed off at their own commits.
 
 Release 1.3 adds the `CLIPPED` result flag (bit 9, and bit 9 of
 `LAST_FLAGS`), which marks a measurement made from estimates at full scale
@@ -290,7 +291,7 @@ minutes (commit 1961e94), and 13 minutes at 958e5dc beside a sign-off run: the f
 synthesis, 3 in the floorplan with the grid, 3 in placement and 2.5 in the
 early sign-off, and the function side about 8, most of it the 30 mutants.
 With the patched copy's checks added, CI took 7.2 minutes in a fresh clone
-of 29ea7b7 with an empty home folder.
+of 29ea7b7 with an empty home folder, and 5.8 minutes at ee72edc.
 
 `make signoff` rebuilds every stage (synthesis, floorplan, placement, clock
 tree, routing, ECO, leakage recovery, fill, final database and views), then
