@@ -204,7 +204,7 @@ same two commands, and both gave SIGNOFF PASS. It took 121 minutes, about
 twice release 1.1's on the same machine, most of the difference in detailed
 routing (47 against 24 minutes).
 
-Release 1.3 is the commit tagged `v1.3`. It adds the clean run's
+Release 1.3 is the commit tagged `v1.3`, eb32e51. It adds the clean run's
 `runs/signoff.csv`, its run record, its rows in the run table and this
 README to 18e5595, whose other files equal 28976e8's. The clean run cloned
 28976e8, linked `build/` to an empty folder and ran
