@@ -164,3 +164,22 @@ ECO"). The first whole sign-off of the second build failed only ``record``.
 The cell classes script stopped on the copied gates' buffers before the
 clean run, and ``make signoff``'s own checks raced on a stamp in it, as
 above.
+
+After the release
+-----------------
+
+At ee72edc ``make signoff`` runs the two sets of own checks one after the
+other, and the ECO's scripts lost their long headers. We ran ``make
+signoff`` of that commit in a fresh clone, on a copy of the clean run's
+build. The base reran nothing. The ECO's stages reran from the cones on,
+because their stamps name the ECO's files by absolute path and the clone
+sat at another path (README, open items), and gave the same ECO report,
+the same ``eco.odb`` and ``final.odb`` byte for byte, and the same views.
+With the recorded figures compared:
+
+::
+
+    SIGNOFF PASS ftm_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ftm_engine_clipping: 31 passed; not applicable: antenna, levels, faults
+
+Both sets of own scripts passed inside ``make signoff``, which exited 0.

@@ -256,6 +256,15 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,202
+   * - make signoff at ee72edc on a copy of release 1.3's clean build, own checks one after the other, SIGNOFF PASS in both configurations, exit 0
+     - ee72edc
+     - ECO stages rerun to GDS, whole sign-off runs compared with the record
+     - +5.0
+     - 0
+     - +10.5
+     - 0 (global route)
+     - 0 router, 0 beyond stock
+     - 8,202
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

@@ -169,6 +169,12 @@ Open items and known weaknesses:
   our reasoning neither can change a port, since every first beat loads the
   bits before a result reads them, but no proof in `tests/formal` covers
   them yet.
+- The ECO's build stamps (`eco/clipping.mk`) name its own files by their
+  absolute paths, where the base's name them relative to the build folder.
+  A checkout at another path therefore runs the ECO's stages again from the
+  cones on, though to the same databases: a `make signoff` at ee72edc on a
+  copy of the clean run's build reran them, and its ECO report and
+  databases equal the release's.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
