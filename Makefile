@@ -32,11 +32,12 @@ OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 COMMON_INPUTS = flow/config.mk flow/flow.sdc constraints/func.sdc
 
 # Hash stamps. A stage reruns when the content of its inputs changes, never on their dates alone.
-# $(1) is the list of input files, $(2) any settings that count too. Files of the build folder are
-# named relative to it, so that a build folder copied to another checkout keeps its stamps.
+# $(1) is the list of input files, $(2) any settings that count too. Files of the base's build folder
+# are named relative to it, and other files relative to the checkout, so that a build folder copied
+# to a checkout at another path keeps its stamps.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1) | sed 's|  $(OUT)/|  |'; } | sha256sum > $@.new
+	@{ echo '$(2)'; sha256sum $(1) | sed -e 's|  $(OUT)/|  |' -e 's|  $(ROOT)/|  |'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
