@@ -7,7 +7,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 name=${1:?usage: prove.sh NAME [MUTATION.diff]}
 folder=$root/tests/formal/$name
 mutation=$(realpath "${2:-$folder/mutant.diff}")
-rtl=${RTL_DIR:-$root/rtl}
+source=rtl
+[ ! -f "$folder/source" ] || source=$(cat "$folder/source")
+rtl=${RTL_DIR:-$root/$source}
 work=${BUILD_DIR:-$root/build/formal}/$name
 [ $# -lt 2 ] || work=$work-$(basename "$mutation" .diff)
 
@@ -24,12 +26,24 @@ for file in miter.sv miter.sby; do
 done
 [ -f "$mutation" ] || fail "no mutation $mutation"
 
+# A folder's source file may name a patched copy under build/ instead of rtl/
+# (build/clipping/src/rtl, from make clipping-source). A missing copy fails,
+# and rtl/ never stands in for it.
+[ -d "$rtl" ] || fail "no RTL at $rtl (make clipping-source writes the patched copy)"
+cells=()
+if [ -f "$folder/cells" ]; then
+  while read -r cell; do
+    [ -f "$root/$cell" ] || fail "no cell model $root/$cell"
+    cells+=("$root/$cell")
+  done < "$folder/cells"
+fi
+
 # mutated copy of the unit
 unit=$(sed -n 's#^+++ b/rtl/\(.*\)\.sv$#\1#p' "$mutation")
 [ -n "$unit" ] || fail "$mutation names no unit under rtl/"
 rm -rf "$work"
 mkdir -p "$work/src"
-cp "$rtl"/*.sv "$folder"/*.sv "$work/src/"
+cp "$rtl"/*.sv "${cells[@]}" "$folder"/*.sv "$work/src/"
 cp "$rtl/$unit.sv" "$work/src/${unit}_mutant.sv"
 patch --fuzz=0 --no-backup-if-mismatch -s "$work/src/${unit}_mutant.sv" < "$mutation" || fail "mutation does not apply to $rtl/$unit.sv"
 [ "$(grep -c "^module $unit\b" "$work/src/${unit}_mutant.sv")" -eq 1 ] || fail "no single module $unit in $unit.sv"
