@@ -3,11 +3,27 @@
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
 passed=0
 failed=0
 
+# The clipping proofs read the patched copy, which is brought up to date
+# first. If that fails, they are not run on an older copy.
+patched=1
+if ! output=$(make -C "$root" --no-print-directory clipping-source 2>&1); then
+  echo "$output" | tail -5
+  echo "FAIL make clipping-source"
+  failed=$((failed + 1))
+  patched=0
+fi
+
 for folder in "$here"/*/; do
   name=$(basename "$folder")
+  if [ -f "$folder/source" ] && [ "$patched" -eq 0 ]; then
+    echo "FAIL $name: no up-to-date patched copy"
+    failed=$((failed + 1))
+    continue
+  fi
 
   # A folder with its own driver proves its units and refutes its broken
   # mutations itself.

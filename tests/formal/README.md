@@ -5,6 +5,8 @@ nothing outside their unit can see the change. Each folder here proves one
 mutant equal to the original unit at the unit's ports, for every input
 sequence from reset, with the unit's neighbours held to what they actually
 do. The survivor numbers are those of the draw on the RTL of commit 04f4437.
+Two more folders prove hand-made mutants of release 1.3's clipping flag,
+which survive the patched bench, on the patched copy of the RTL.
 
 | Folder | Survivor | Unit |
 |---|---|---|
@@ -14,6 +16,8 @@ do. The survivor numbers are those of the draw on the RTL of commit 04f4437.
 | `pass_slope` | 94, `start_pass2` stuck at 1 at the slope register | `offset_sequencer` |
 | `magnitude` | 99, the idle test inverted at the magnitude register | `parabolic_interpolator` |
 | `xa1_write` | none, `request_odd[1]` stuck at 1 in the write of bank XA1 | `fft_sequencer` at one butterfly |
+| `clipped_reset` | hand-made, `frame_clipped` kept through a reset | `estimate_ingress`, `measurement_control` and `result_formatter`, patched |
+| `clipped_outside` | hand-made, clipped beats outside a frame counted | `estimate_ingress`, `measurement_control` and `result_formatter`, patched |
 
 The draw no longer picks the mutant of `xa1_write`. It was survivor 0
 while the write of XA1 read `stage[0]`, and that expression now reads
@@ -32,7 +36,11 @@ enabled for a write.
 ## How a proof runs
 
 `prove.sh NAME` copies the unit, applies `mutant.diff` to the copy and
-renames its module with a `_mutant` suffix. The patch must apply exactly,
+renames its module with a `_mutant` suffix. The unit comes from `rtl/`, or
+from the folder named in the folder's `source` file, relative to the
+checkout. The clipping folders name `build/clipping/src/rtl`, which
+`make clipping-source` writes, and the proof fails if that copy is missing.
+A folder's `cells` file lists kit cell models to read beside the RTL. The patch must apply exactly,
 so an edit of the unit in `rtl/` stops the proof until the diff is redone.
 `miter.sv` then places the original (`u_original`) and the mutant
 (`u_mutant`) side by side on the same inputs and asserts that their ports
@@ -101,14 +109,60 @@ takes its pins and its write data slices through other bits of
 Neither wrapper therefore sees the sequencer's write data in any other
 cycle.
 
+## The clipping bits
+
+`estimate_ingress` keeps one clipping bit a chain for the frame
+(`frame_clipped`). A first beat loads the bits and every later beat that
+the frame takes in sets them. The only reader is `result_formatter`, which
+copies them into the flags of a beat when it loads the beat into its output
+register and into `LAST_FLAGS` when the last beat is taken. Both happen
+only while the formatter is at `EMIT`. The two mutants change the bits
+between results, so they can only show through the formatter and, after
+it, through the result port and the status counters of
+`measurement_control`.
+
+Each miter therefore holds two copies of the three units (`cluster.sv`),
+wired as in `ftm_engine`, and compares every signal that they send to the
+rest of the engine or to the block's ports. The offset sequencer, the
+transform and the path search are cut at their ports, and their done
+pulses, search results and slopes are free inputs that both copies share,
+so the proof holds for any behaviour of those units. Reset, `port_close`,
+the configuration copy and the three streams are free as well, with reset
+in the first cycle.
+
+Without its reset (`clipped_reset`) the mutant's bits can differ from a
+reset up to the next first beat. In that time no frame is open, so the
+ingress sends neither a frame start nor an end, control and formatter stay
+idle and no beat is loaded. The miter asserts exactly that (`quiet`) for
+every cycle in which the bits differ, and k-induction closes without a
+lemma.
+
+The mutant of `clipped_outside` also sets its bits on beats outside a
+frame. Such a beat can only have been accepted while the port was open,
+and the port closes at the edge that takes a frame's last beat and opens
+again two cycles after the formatter's `done`. `lemma_idle` proves on one
+copy that a beat outside a frame reaches the framing only while control
+and formatter are idle, and the miter assumes this. From there the argument
+is the one above, since the next first beat loads the bits again.
+
+The formatter clocks its timestamp slot through the kit's clock gate, so
+these folders read the behavioural model of `ICGx1_ASAP7_75t_R` that the
+bench uses (`cells`) and run with `multiclock on`. A clock cycle is then
+two solver steps, the clock itself is a free input, and the miters use
+depth 3.
+
 ## Running
 
     tests/formal/run.sh                 every proof, then every broken.diff
     tests/formal/prove.sh NAME          one proof
     tests/formal/prove.sh NAME FILE     the same proof on another mutation
 
-`run.sh` also applies each folder's `broken.diff`, a mutation that does
-change the ports, and passes only if every proof refutes it. Outputs and
+`run.sh` first brings the patched copy up to date with `make
+clipping-source`, and if that fails the clipping folders count as failed
+without a run. It also applies each folder's `broken.diff`, a mutation that
+does change the ports, and passes only if every proof refutes it. In both
+clipping folders `broken.diff` makes a first beat OR its bits into the old
+ones instead of loading them, on top of the mutation. Outputs and
 counterexample traces go to `build/formal/NAME`. A folder with its own
 `prove.sh` (`register_copies`, which proves the register copies equal to
 release 1.0 and has its own README) is run through that script instead. The
