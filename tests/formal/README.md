@@ -40,11 +40,12 @@ renames its module with a `_mutant` suffix. The unit comes from `rtl/`, or
 from the folder named in the folder's `source` file, relative to the
 checkout. The clipping folders name `build/clipping/src/rtl`, which
 `make clipping-source` writes, and the proof fails if that copy is missing.
-A folder's `cells` file lists kit cell models to read beside the RTL. The patch must apply exactly,
-so an edit of the unit in `rtl/` stops the proof until the diff is redone.
-`miter.sv` then places the original (`u_original`) and the mutant
-(`u_mutant`) side by side on the same inputs and asserts that their ports
-agree. The units' own assertions are dropped, as in the mutant draw.
+A folder's `cells` file lists kit cell models to read beside the RTL. The
+patch must apply exactly, so an edit of the unit in `rtl/` stops the proof
+until the diff is redone. `miter.sv` then places the original
+(`u_original`) and the mutant (`u_mutant`) side by side on the same inputs
+and asserts that their ports agree. The units' own assertions are dropped,
+as in the mutant draw.
 
 Both copies start from the same power-up state, which need not be zero.
 `common_state.py` lists every register of the flattened miter and writes an
@@ -157,13 +158,13 @@ depth 3.
     tests/formal/prove.sh NAME          one proof
     tests/formal/prove.sh NAME FILE     the same proof on another mutation
 
-`run.sh` first brings the patched copy up to date with `make
-clipping-source`, and if that fails the clipping folders count as failed
-without a run. It also applies each folder's `broken.diff`, a mutation that
-does change the ports, and passes only if every proof refutes it. In both
-clipping folders `broken.diff` makes a first beat OR its bits into the old
-ones instead of loading them, on top of the mutation. Outputs and
-counterexample traces go to `build/formal/NAME`. A folder with its own
-`prove.sh` (`register_copies`, which proves the register copies equal to
-release 1.0 and has its own README) is run through that script instead. The
-results are recorded in the run records on the mutant proofs in `runs/`.
+`run.sh` first brings the patched copy up to date (`make clipping-source`),
+and if that fails the clipping folders count as failed without a run. It
+also applies each folder's `broken.diff`, a mutation that does change the
+ports, and passes only if every proof refutes it. In both clipping folders
+`broken.diff` makes a first beat OR its bits into the old ones instead of
+loading them, on top of the mutation. Outputs and counterexample traces go
+to `build/formal/NAME`. A folder with its own `prove.sh`
+(`register_copies`, which proves the register copies equal to release 1.0
+and has its own README) is run through that script instead. The results are
+recorded in the run records on the mutant proofs in `runs/`.
