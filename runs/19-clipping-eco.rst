@@ -26,6 +26,10 @@ port, by the following reasoning, which no proof has checked yet:
   measurement is running, because the port is closed from the last beat to
   the result's last beat, and the next first beat loads the bits again.
 
+Both arguments hold, and the run record on the mutant proofs of the
+clipping flag proves both mutants at the ports of the ingress, control and
+formatter.
+
 The same probe showed that only the framing run caught faults in the
 full-scale constants, the ``TWO_CHAINS`` mask and the status path of bit 9.
 The bench now also reads ``LAST_FLAGS`` after a clipped one-beat frame in

@@ -265,6 +265,15 @@ Runs
      - 0 (global route)
      - 0 router, 0 beyond stock
      - 8,202
+   * - mutant proofs of the clipping flag's two surviving hand-made mutants, with every other folder of tests/formal
+     - 5fff2ff
+     - formal proofs in mode prove, each broken.diff refuted
+     -
+     -
+     -
+     -
+     -
+     -
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the
