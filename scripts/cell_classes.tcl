@@ -4,7 +4,7 @@
 read_db $::env(FTM_ODB)
 set block [ord::get_db_block]
 
-set classes {logic clock_tree hold_buffers repair_buffers ties srams taps fill_decap}
+set classes {logic clock_tree hold_buffers repair_buffers ties spares srams taps fill_decap}
 foreach class $classes { set count($class) 0 }
 
 # Names as OpenROAD's repair and tree steps give them, and the SRAM clock branches of flow/cts_post.tcl
@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
     set class taps
   } elseif {[regexp {^(FILLER|DECAP)} $name] || [regexp {^(FILLER|DECAP)} $master]} {
     set class fill_decap
+  } elseif {[string match spare_* $name]} {
+    set class spares
   } elseif {[string match TIE* $master]} {
     set class ties
   } elseif {[regexp {^(clkbuf|clkload|clknet|cts|delaybuf|sram_branch_buffer_|sram_clock_buffer_)} $name]} {
@@ -34,10 +36,10 @@ foreach inst [$block getInsts] {
 }
 
 set placed 0
-foreach class {logic clock_tree hold_buffers repair_buffers ties} { incr placed $count($class) }
+foreach class {logic clock_tree hold_buffers repair_buffers ties spares} { incr placed $count($class) }
 if {$count(logic) == 0} { error "cell_classes: no logic cells in $::env(FTM_ODB)" }
 
 puts [format "%-16s %8s" class cells]
 foreach class $classes { puts [format "%-16s %8d" $class $count($class)] }
 puts [format "%-16s %8d" "standard cells" $placed]
-puts "standard cells counts logic, clock tree, hold and repair buffers and ties; SRAMs, taps, fill and decap are apart"
+puts "standard cells counts logic, clock tree, hold and repair buffers, ties and spares; SRAMs, taps, fill and decap are apart"
