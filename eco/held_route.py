@@ -115,7 +115,9 @@ design.evalTclString("set_global_routing_layer_adjustment M2-%s 0.25" % top_laye
 design.evalTclString("global_route -verbose")
 report("global route done at %.1f min" % ((time.time() - START) / 60))
 limit = " -top_routing_layer %s" % top_layer if top_layer != "M7" else ""
-design.evalTclString("detailed_route -output_drc %s -or_seed 42 -verbose 1%s" % (drc_report, limit))
+# A marker that twenty iterations leave lies against a held wire, and more iterations never
+# cleared one in the trials.
+design.evalTclString("detailed_route -output_drc %s -or_seed 42 -droute_end_iter 20 -verbose 1%s" % (drc_report, limit))
 markers = int(design.evalTclString("drt::detailed_route_num_drvs") or 0)
 report("detailed route done at %.1f min, %d DRC markers" % ((time.time() - START) / 60, markers))
 

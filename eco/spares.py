@@ -1,11 +1,16 @@
 """Spare cell groups in release 1.3's final database"""
 
+import bisect
 import math
 import os
 import re
 import sys
 
+import numpy
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wire_shapes  # noqa: E402
 
 NEEDED = ("FTM_ODB_IN", "FTM_ODB_OUT", "FTM_GROUP", "FTM_REPORT", "FTM_PITCH", "FTM_REACH")
 
@@ -48,6 +53,7 @@ block = db.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 pitch = float(os.environ["FTM_PITCH"]) * units
 reach = float(os.environ["FTM_REACH"]) * units
+TRACK_COST = 4 * units
 
 masters = {}
 for kind, name, count in mix:
@@ -103,6 +109,48 @@ for inst in block.getInsts():
             row["taken"].append((box.xMin(), box.xMax()))
 
 
+# M2 above each site
+# A spare's pins reach M2 by a via on the pin, and every M2 track above it that a held wire
+# takes is lost to it. Spots are therefore chosen where few held M2 wires pass, counted in
+# tracks of wire width over each site.
+m2 = db.getTech().findLayer("M2")
+track = m2.getWidth()
+for row in rows:
+    row["m2"] = numpy.zeros((row["end"] - row["x"]) // row["site"] + 1)
+row_starts = sorted(by_row)
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.isSpecial():
+        continue
+    for shape in wire_shapes.shapes(wire):
+        if not isinstance(shape[0], str) or shape[0] != "M2":
+            continue
+        _, left, bottom, right, top = shape
+        first = bisect.bisect_right(row_starts, bottom) - 1
+        for row_y in row_starts[max(first, 0):]:
+            if row_y >= top:
+                break
+            for row in by_row[row_y]:
+                if right <= row["x"] or left >= row["end"]:
+                    continue
+                height = min(top, row["top"]) - max(bottom, row_y)
+                if height <= 0:
+                    continue
+                low = max(left, row["x"]) - row["x"]
+                high = min(right, row["end"]) - row["x"]
+                row["m2"][low // row["site"]:-(-high // row["site"])] += height / track
+
+
+def m2_peak(row, start, width):
+    sites = row["m2"][(start - row["x"]) // row["site"]:(start + width - row["x"]) // row["site"]]
+    return float(sites.max()) if len(sites) else 0.0
+
+
+def m2_tracks(row, start, width):
+    sites = row["m2"][(start - row["x"]) // row["site"]:(start + width - row["x"]) // row["site"]]
+    return float(sites.mean()) if len(sites) else 0.0
+
+
 def free_stretches(row, low, high):
     """Free site-aligned stretches of a row inside [low, high)."""
     low = max(low, row["x"])
@@ -139,7 +187,7 @@ def pack(x, y):
             cells.append((kind, number, masters[kind].getWidth()))
     cells.sort(key=lambda cell: -cell[2])
     nearest = sorted({row["y"] for row in rows}, key=lambda row_y: abs(row_y + half_row - y))[:3]
-    for window in (3, 5, 8, 12, 16):
+    for limit, window in [(limit, window) for limit in (0, 1, 2, 3, 5, 100) for window in (3, 5, 8, 12, 16)]:
         for pair in ((nearest[0], nearest[1]), (nearest[0], nearest[2])):
             spots = []
             taken = {row_y: [] for row_y in pair}
@@ -149,7 +197,10 @@ def pack(x, y):
                     for row in by_row[row_y]:
                         for left, right in free_stretches(row, x - window * units, x + window * units):
                             for spot in candidate_spots(row, left, right, width, x, taken[row_y]):
-                                cost = abs(spot + width / 2 - x) + abs(row_y + half_row - y)
+                                if m2_peak(row, spot, width) > limit:
+                                    continue
+                                cost = (abs(spot + width / 2 - x) + abs(row_y + half_row - y)
+                                        + TRACK_COST * m2_tracks(row, spot, width))
                                 if best is None or cost < best[0]:
                                     best = (cost, row, spot)
                 if best is None:
@@ -158,26 +209,17 @@ def pack(x, y):
                 taken[row["y"]].append((spot, spot + width))
                 spots.append((kind, number, row, spot))
             if len(spots) == len(cells):
-                return spots, window
-    return None, None
+                return spots, window, limit
+    return None, None, None
 
 
 def candidate_spots(row, left, right, width, x, taken):
-    """Site-aligned starts inside a free stretch, nearest x first, that miss cells already packed."""
+    """Site-aligned starts inside a free stretch that miss cells already packed."""
     site = row["site"]
-    first = left
-    last = right - width
-    if last < first:
+    if right - width < left:
         return []
-    centre = row["x"] + round((x - width / 2 - row["x"]) / site) * site
-    centre = min(max(centre, first), last)
-    spots = []
-    for start in sorted({first, last, centre} | set(range(first, last + 1, site)),
-                        key=lambda start: abs(start + width / 2 - x))[:400]:
-        if all(start + width <= low or start >= high for low, high in taken):
-            spots.append(start)
-            break
-    return spots
+    return [start for start in range(left, right - width + 1, site)
+            if all(start + width <= low or start >= high for low, high in taken)]
 
 
 # grid points over the north band and the east strip
@@ -220,7 +262,7 @@ groups = []
 
 
 def place_group(x, y, label):
-    spots, window = pack(x, y)
+    spots, window, limit = pack(x, y)
     if spots is None:
         fail("no room for a group near (%.1f, %.1f) um" % (x / units, y / units))
     row_key = int((y - core.yMin()) / (10 * units))
@@ -230,6 +272,7 @@ def place_group(x, y, label):
         column_key += 1
     name = "g%02d_%02d" % (row_key, column_key)
     cells = {}
+    tracks = max(m2_peak(row, spot, masters[kind].getWidth()) for kind, number, row, spot in spots)
     for kind, number, row, spot in spots:
         inst = odb.dbInst.create(block, masters[kind], "spare_%s_%s_%d" % (name, kind, number))
         inst.setOrient(row["orient"])
@@ -241,7 +284,7 @@ def place_group(x, y, label):
     box = (min(b.xMin() for b in boxes), min(b.yMin() for b in boxes),
            max(b.xMax() for b in boxes), max(b.yMax() for b in boxes))
     groups.append({"name": name, "x": x, "y": y, "label": label, "cells": cells, "box": box, "window": window,
-                   "rows": len({b.yMin() for b in boxes})})
+                   "rows": len({b.yMin() for b in boxes}), "tracks": tracks})
 
 
 for x, y, label in points:
@@ -311,8 +354,10 @@ for group in groups:
                 iterm.connect(supplies[name])
 
 # clock and scan of the spare flops
-# A flop takes the clock of the register nearest its group, the leaf of the nearest register of
-# that clock whose clock is not gated, and goes into that register's chain just ahead of it.
+# A group among the ring's registers takes a ring_clk flop: one where at least a quarter of the
+# registers within reach are on ring_clk. Every other group takes a clk flop. The flop goes on the
+# leaf of the nearest register of its clock whose clock is not gated, and into that register's
+# chain just ahead of it.
 def clock_root(net):
     gated = False
     for _ in range(40):
@@ -356,12 +401,20 @@ touched = {}
 for group in groups:
     flop = group["cells"][("sdfh", 1)]
     x, y = flop.getLocation()
-    nearest = min(registers, key=lambda entry: abs(entry[3] - x) + abs(entry[4] - y))
-    root = nearest[1]
+    near = [entry[1] for entry in registers if math.hypot(entry[3] - x, entry[4] - y) <= reach]
+    root = "ring_clk" if near and 4 * near.count("ring_clk") >= len(near) else "clk"
     candidates = [entry for entry in registers if entry[1] == root and not entry[2]]
     if not candidates:
         fail("no register on an ungated leaf of %s" % root)
-    neighbour = min(candidates, key=lambda entry: abs(entry[3] - x) + abs(entry[4] - y))[0]
+    # Of the registers within 12 um, the one whose SI net has the fewest pins, so that the split
+    # link reroutes as little of a functional net as it can. In the held route's trial on release
+    # 1.2, rerouted QN nets of seven pins were where markers stayed.
+    close = [entry for entry in candidates if abs(entry[3] - x) + abs(entry[4] - y) <= 12 * units]
+    if close:
+        neighbour = min(close, key=lambda entry: (len(entry[0].findITerm("SI").getNet().getITerms()),
+                                                  abs(entry[3] - x) + abs(entry[4] - y)))[0]
+    else:
+        neighbour = min(candidates, key=lambda entry: abs(entry[3] - x) + abs(entry[4] - y))[0]
     leaf = neighbour.findITerm("CLK").getNet()
     flop.findITerm("CLK").connect(leaf)
     touched[leaf.getName()] = "clock leaf"
@@ -378,8 +431,9 @@ for group in groups:
     scan_in.connect(link)
     group["clock"] = root
     nx, ny = neighbour.getLocation()
-    report("  %-26s %-9s %-40s %s, %.1f um away" % (flop.getName(), root, leaf.getName(), neighbour.getName(),
-                                                   (abs(nx - x) + abs(ny - y)) / units))
+    report("  %-26s %-9s %-40s %s, %.1f um away, SI net of %d pins" % (
+        flop.getName(), root, leaf.getName(), neighbour.getName(), (abs(nx - x) + abs(ny - y)) / units,
+        len(chain.getITerms()) - 1))
 
 # Spares are dont_touch once wired, so that repair leaves them alone.
 for group in groups:
@@ -393,12 +447,12 @@ for name in touched:
     if wire is not None:
         odb.dbWire.destroy(wire)
 
-report("\nGroups: grid point, rows, window and box, um")
+report("\nGroups: grid point, rows, window and box in um, and the most held M2 tracks over a site of a cell")
 for group in groups:
     box = group["box"]
-    report("  %s  %-10s (%6.1f, %6.1f)  %d rows, %2d um window, box %.1f by %.1f  %s" % (
+    report("  %s  %-10s (%6.1f, %6.1f)  %d rows, %2d um window, box %4.1f by %.1f, %.1f M2 tracks  %s" % (
         group["name"], group["clock"], group["x"] / units, group["y"] / units, group["rows"], group["window"],
-        (box[2] - box[0]) / units, (box[3] - box[1]) / units, group["label"]))
+        (box[2] - box[0]) / units, (box[3] - box[1]) / units, group["tracks"], group["label"]))
 kinds_touched = {}
 for kind in touched.values():
     kinds_touched[kind] = kinds_touched.get(kind, 0) + 1

@@ -28,6 +28,24 @@ read_db $::env(FTM_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# The groups keep out of the channel blockages between the SRAMs, so a cell that the placer left
+# in a channel is out of their reach by design. Such cells are counted and measured apart.
+set channels {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc in_channel {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  foreach channel $::channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
+set channel {}
+
 # spares by group, and the logic cells
 set groups {}
 set logic {}
@@ -55,6 +73,10 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  if {[in_channel $box]} {
+    lappend channel [list $name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    continue
+  }
   if {[regexp {^(TAPCELL|TAP_|PHY_EDGE_ROW|FILLER|DECAP)} $name] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} $master]} continue
   lappend logic [list $name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
@@ -113,10 +135,22 @@ foreach cell $logic {
 puts "spare_reach: $::env(FTM_ODB)"
 puts [format "  %-32s %8d" groups [dict size $groups]]
 puts [format "  %-32s %8d" "whole groups" [llength $boxes]]
-puts [format "  %-32s %8d" "logic cells" [llength $logic]]
+puts [format "  %-32s %8d" "logic cells outside channels" [llength $logic]]
 if {[llength $boxes]} {
   puts [format "  %-32s %8.2f um, %s" "worst distance to a whole group" [expr {$worst / $units}] $worst_cell]
   puts [format "  %-32s %8d" "cells beyond $reach_um um" $far]
+  set channel_worst 0.0
+  foreach cell $channel {
+    lassign $cell name x y
+    set best 1e30
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set best [expr {min($best, hypot(max($x0 - $x, 0.0, $x - $x1), max($y0 - $y, 0.0, $y - $y1)))}]
+    }
+    set channel_worst [expr {max($channel_worst, $best)}]
+  }
+  puts [format "  %-32s %8d, the farthest %.2f um from a whole group, not judged" "cells in the channels" \
+    [llength $channel] [expr {$channel_worst / $units}]]
 }
 
 set status 0
@@ -132,6 +166,6 @@ if {![llength $boxes]} {
   set status 1
 }
 if {!$status} {
-  puts "spare_reach: PASS, every logic cell within $reach_um um of a whole group"
+  puts "spare_reach: PASS, every logic cell outside the channels within $reach_um um of a whole group; [llength $channel] cells in the channels are not judged"
 }
 exit $status
