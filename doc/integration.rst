@@ -599,10 +599,58 @@ to end. Shift runs both clocks at 100 MHz with ``scan_enable`` and
 ``scan_mode`` high. ``scan_enable`` drives the SE pin of every scan flop and of
 every clock gate, so that shift clocks every gated register, and ``scan_mode``
 routes each reset straight from its port. SDFH has only a QN output, so every
-link of a chain inverts the data. Every chain has an even length and returns
-the stream as sent, and the pattern generator must still take the inversions
-along each chain from the netlist. No chain ends on the first stage of a
+link of a chain inverts the data. Release 1.2's chains have even lengths and
+return the stream as sent, but the ECOs of later releases add registers, so a
+chain of odd length returns it inverted. The pattern generator must take the
+inversions along each chain from the netlist of the release. No chain ends on the first stage of a
 synchroniser.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cell groups to release 1.3's routed block, so that a
+fix after tape-out can go in on the metal masks alone (floorplan document,
+Spare cells, and run record "Release 1.4: spare cells by a held-wire ECO"). Its views are committed under ``views/spares/`` with the
+same macro name, and its LEF equals release 1.3's, because no port, pin or
+outline moved. ``views/spares/spare_map.csv`` lists every spare with its
+master, place, group and, for a flop, its clock, its scan enable net and its
+neighbours in the chain. The file is written from the final database by
+``scripts/spare_map.py``.
+
+Each group holds one tie-low and one tie-high cell, four NAND2xp5, two
+NOR2xp33, two INVx1, an AOI22xp5, an OAI21xp5, an XNOR2xp5, a BUFx4, two
+HB1xp67 hold cells and one SDFHx1 scan flop, all RVT. Every gate input sits
+on the group's own tie net (``spare_gRR_CC_low`` or ``spare_gRR_CC_high``)
+and every gate output is open. The name gives the group's grid point in tens
+of micrometres from the core's origin, north then east, and the kind and
+number of the cell, so ``spare_g12_10_nand2_3`` is the third NAND of the
+group at about (105, 127) um.
+
+A metal fix uses a spare as follows:
+
+#. Take the nearest group that holds the kind, from the map. Every logic
+   cell outside the SRAM channels is meant to lie within 15 um of one, as
+   ``scripts/spare_reach.tcl`` measures.
+#. Disconnect the spare's inputs from the tie net and connect them to the
+   fix's nets, and connect the output. The tie cell keeps its other loads.
+#. Route only the nets whose pins changed, with every other net held, by
+   the held route of ``eco/held_route.py`` with fill kept
+   (``FTM_FILL_KEPT=1``) and, where the fix must leave upper masks alone,
+   a top layer (``FTM_TOP_LAYER``). ``make spares-trial`` does all of this
+   for one buffer, and ``eco/spare_trial.toml`` shows how sign-off then
+   checks that cells, fill and the untouched masks are as before.
+#. Time the block again. A metal fix can't swap a Vt or add a delay cell,
+   so hold is mended with the group's two HB1xp67 cells, and setup only by
+   a shorter route or a stronger spare.
+
+Spare flops hang on an ungated leaf of their own clock and sit in the scan
+chains, so a fix that uses one must keep its clock and scan pins as they are
+and take only D (and QN, which also feeds the next flop's SI). Groups among
+the ring's registers hold a ``ring_clk`` flop in chain 7, and all others a
+``clk`` flop in chains 0 to 6, so that a fix in either domain makes no new
+crossing. The scan chains therefore grew by the spare flops, and their
+lengths and inversions in the map and the netlist supersede those of release
+1.3 for the pattern generator.
 
 Estimates
 ---------
@@ -626,3 +674,5 @@ Open items
 * There is no Liberty view for the shift mode, so shift timing at the chip
   level needs the netlist and SPEF with ``constraints/shift.sdc``.
 * The SRAM figures stay estimates until the SRAM has views at SS and FF.
+* Release 1.4's views and spare map are not committed yet, because its held
+  route has not closed (README, Status).

@@ -406,11 +406,16 @@ for group in groups:
     candidates = [entry for entry in registers if entry[1] == root and not entry[2]]
     if not candidates:
         fail("no register on an ungated leaf of %s" % root)
-    # Of the registers within 12 um, the one whose SI net has the fewest pins, so that the split
-    # link reroutes as little of a functional net as it can. In the held route's trial on release
-    # 1.2, rerouted QN nets of seven pins were where markers stayed.
+    # The nearest register within 25 um whose SI net feeds nothing else, so that the split link
+    # reroutes no functional net; else, within 12 um, the one whose SI net has the fewest pins.
+    # On release 1.2 and 1.3 the held route's only lasting markers lay on rerouted QN nets that
+    # also fed logic (seven pins, and three pins on the first ECO build).
+    private = [entry for entry in candidates if abs(entry[3] - x) + abs(entry[4] - y) <= 25 * units
+               and len(entry[0].findITerm("SI").getNet().getITerms()) == 2]
     close = [entry for entry in candidates if abs(entry[3] - x) + abs(entry[4] - y) <= 12 * units]
-    if close:
+    if private:
+        neighbour = min(private, key=lambda entry: abs(entry[3] - x) + abs(entry[4] - y))[0]
+    elif close:
         neighbour = min(close, key=lambda entry: (len(entry[0].findITerm("SI").getNet().getITerms()),
                                                   abs(entry[3] - x) + abs(entry[4] - y)))[0]
     else:

@@ -274,6 +274,15 @@ Runs
      -
      -
      -
+   * - spare ECO on release 1.3, first build (22)
+     - 869028d
+     - held route of the groups, stopped on 1 marker
+     -
+     -
+     -
+     - 0 (global route)
+     - 1 router
+     -
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

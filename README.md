@@ -50,6 +50,39 @@ are estimates.
 
 ## Status
 
+Release 1.4, spare cells for metal-only fixes in release 1.3's routed
+block, is being built and is not signed off. The function, RTL and patch
+stay release 1.3's. `make spares` (`eco/spares.mk`) places 60 groups of 17
+RVT spares (1,020 cells, 84 um2) on release 1.3's final database with fill
+out, ties their inputs, hangs each spare flop on an ungated leaf of its
+clock and stitches it into that clock's chain, and routes only the spares'
+nets with every other wire held, by a scratch session from the DEF
+(`eco/held_route.py`). `scripts/held_wires.py` fails if any other net's
+wires or vias changed. The group mix, grid, area, stitch rule and the
+ECO's bounds are in the floorplan document (Spare cells), and the use of
+the spares in a metal fix in the integration notes. The first build's held
+route left one DRC marker, a short between a split scan link that also
+feeds logic and a held net, and stopped; the second build stitches each
+spare ahead of a register whose SI net feeds nothing else, and was still
+routing when this was written (`runs/22-spare-cells.rst`). The repair, fill,
+views, spare map, metal-only trial, the configuration
+`signoff/ftm_engine_spares.toml` and the own checks on the spare database
+have not run yet, so no release 1.4 figure stands.
+
+Work of the same session that is done:
+
+- Build stamps name every file relative to the checkout, so a copied build
+  under a checkout at another path reruns nothing, release 1.3's ECO
+  included (shown in `runs/22-spare-cells.rst`).
+- Both hand-made mutants of the clipping logic that survived the bench
+  (no reset of the clipping bits, beats outside a frame counted) are proved
+  unable to change a port (`tests/formal/clipped_reset`,
+  `tests/formal/clipped_outside`, `runs/21-clipping-mutant-proofs.rst`).
+- `scripts/cell_classes.tcl` counts spares as a class of their own, and
+  `scripts/spare_map.py`, `scripts/spare_reach.tcl`,
+  `scripts/spare_picture.py` and `scripts/control_cell_kinds.py` are ready
+  for the spare database.
+
 Release 1.3 is signed off. Its clean run built release 1.2's base and then
 the ECO from a fresh clone of 28976e8 in 126 minutes on eight threads, and
 gave SIGNOFF PASS for both configurations, `ftm_engine` (29 passed) and
@@ -164,17 +197,20 @@ Open items and known weaknesses:
   `result_ready`'s net that buffer cost the port's path into the new
   `result_data[57]` register 67 ps, which the setup repair won back with Vt
   swaps; port nets should be left without one (`runs/19-clipping-eco.rst`).
-- Two hand-made mutants of the new logic survive the patched bench: the
-  clipping bits without their reset, and beats outside a frame counted. By
-  our reasoning neither can change a port, since every first beat loads the
-  bits before a result reads them, but no proof in `tests/formal` covers
-  them yet.
-- The ECO's build stamps (`eco/clipping.mk`) name its own files by their
-  absolute paths, where the base's name them relative to the build folder.
-  A checkout at another path therefore runs the ECO's stages again from the
-  cones on, though to the same databases: a `make signoff` at ee72edc on a
-  copy of the clean run's build reran them, and its ECO report and
-  databases equal the release's.
+- Release 1.4 is not built through: the held route's first build left one
+  marker (`runs/22-spare-cells.rst`), and nothing after it has run.
+- About 40 logic cells that the placer left inside the channel blockages
+  between the SRAMs lie up to 90 um from a spare group, because the groups
+  keep out of the channels. `scripts/spare_reach.tcl` counts them apart and
+  judges only the cells outside the channels, so the aim that every logic
+  cell lie within 15 um of a group is not met for them.
+- Where free sites are busy, a group spreads along its two rows (up to
+  29 um on the first build), because its cells take spots with few held M2
+  wires above them, and a fix pays for that in wire.
+- A split scan link reroutes the whole predecessor net, and in this block a
+  QN net also feeds logic. The stitch now prefers a register whose SI net
+  feeds nothing else, but five of the 60 links on the second build still
+  touch functional nets.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
