@@ -631,7 +631,7 @@ metal fix can't change a Vt:
      - hold every spare input at a steady level
    * - ``nand2``
      - NAND2xp5
-     - 4
+     - 3
      - most of the control logic's gates reduce to NAND
    * - ``nor2``
      - NOR2xp33
@@ -639,8 +639,8 @@ metal fix can't change a Vt:
      -
    * - ``inv``
      - INVx1
-     - 2
-     -
+     - 3
+     - the AND, OR, AO and OA terms of a rebuilt gate
    * - ``aoi22``, ``oai21``
      - AOI22xp5, OAI21xp5
      - 1 each
@@ -662,10 +662,52 @@ metal fix can't change a Vt:
      - 1
      - a new register, in the scan chain
 
-The 17 cells take 5.18 um of row, 1.40 um2. ``eco/spare_group.txt`` holds the
-mix, and every spare script reads it from there. The mix was checked against
-the cell kinds of the control units' logic in release 1.3's netlist with
-``scripts/control_cell_kinds.py``.
+The 17 cells take 5.13 um of row, 1.39 um2. ``eco/spare_group.txt`` holds the
+mix, and every spare script reads it from there.
+
+The mix comes from the cell kinds of the control units' logic in release
+1.3's netlist, counted by ``scripts/control_cell_kinds.py``: every gate in the
+fan-in cone of a register of measurement control, the offset and transform
+sequencers, the result formatter, or the ring and its crossings, with clock,
+hold and repair buffers left out. Of those 27,969 gates, by the spare kind
+that would rebuild them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Share
+   * - AO, OA
+     - 27.0%
+   * - XOR, XNOR
+     - 18.5%
+   * - AND, OR
+     - 17.5%
+   * - INV
+     - 12.3%
+   * - NAND
+     - 8.2%
+   * - NOR
+     - 6.2%
+   * - MAJ
+     - 5.7%
+   * - AOI
+     - 2.8%
+   * - OAI
+     - 1.6%
+
+The plan's group held four NAND2 and two INV. Inverters are the largest
+inverting class, and every AND, OR, AO and OA term rebuilt from NANDs and
+NORs needs one, so the group trades one NAND2 for a third INV. NAND still
+outnumbers NOR, by 3.4 to 1 in the control logic outside the sequencers'
+arithmetic. The counts say nothing for the buffer and hold cells, since the
+control logic holds almost no buffers; those come from release 1.3's ECO
+(five BUFx4 for slew) and from the metal fix's need to mend hold without a
+delay cell. Registers are 14% of the control cells, which alone would argue
+for two or three flops a group, but an SDFHx1 is six NAND2s wide, and a fix
+that needs more state can take a neighbouring group's flop. The first two
+spare ECO builds (run record "Release 1.4: spare cells by a held-wire ECO")
+used the plan's mix.
 
 Inputs go to the group's own tie nets: NAND, AOI, inverter, buffer, hold cell
 and XNOR inputs low, NOR and OAI inputs high, so that both tie cells carry
@@ -699,8 +741,8 @@ apart, so that the corners of a grid cell lie at most 14 um from a point:
 
 That is 59 groups. A group is added wherever a logic cell is still more than
 14 um from a group's box once the grid's groups are placed (one on the first
-build), so the block holds 60 groups, 1,020 cells and 84.0 um2. On the
-core's 30,545 um2 that adds 0.28 points of utilisation, from 54.84% to about
+build), so the block holds 60 groups, 1,020 cells and 83.1 um2. On the
+core's 30,545 um2 that adds 0.27 points of utilisation, from 54.84% to about
 55.1%, inside the outline's bound of 56% (about 350 um2 of spares).
 
 Each group takes free sites, once fill and decap are out, in the row nearest

@@ -59,7 +59,10 @@ clock and stitches it into that clock's chain, and routes only the spares'
 nets with every other wire held, by a scratch session from the DEF
 (`eco/held_route.py`). `scripts/held_wires.py` fails if any other net's
 wires or vias changed. The group mix, grid, area, stitch rule and the
-ECO's bounds are in the floorplan document (Spare cells), and the use of
+ECO's bounds are in the floorplan document (Spare cells), where the
+group's mix now trades one NAND2 of the plan for a third INVx1 after the
+count of the control logic's cell kinds (the first builds used the plan's
+mix), and the use of
 the spares in a metal fix in the integration notes. The first build's held
 route left one DRC marker, a short between a split scan link that also
 feeds logic and a held net, and stopped; the second build stitches each
