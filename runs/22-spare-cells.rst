@@ -88,14 +88,30 @@ Spare ECO, second build
 The stitch now takes the nearest register within 25 um whose SI net feeds
 nothing else, and only failing that the register within 12 um whose SI net
 has the fewest pins. On the same groups 55 of the 60 split links are then
-two-pin nets (4 with three pins, 1 with four), against 32 before. Its held
-route was running when this record was written; its result goes into the
-next record.
+two-pin nets (4 with three pins, 1 with four), against 32 before, and 296
+nets lose their wires instead of 318. The held route took 18.6 minutes and
+again left one marker, at exactly the same place::
+
+    violation type: Short
+        srcs: net:net6371 net:net7064
+        bbox = (109.8710, 111.3480) - (110.0030, 111.3660) on Layer M2
+
+``net6371`` is now a two-pin link, from the hold buffer ``place6378`` to
+the SI pin of ``spare_g10_10_sdfh_1``, and ``net7064`` the same held net.
+The marker therefore belongs to that spare's SI pin, over which a held M2
+wire leaves no legal access, not to the functional net of the first build.
+The spot rule ranks a cell by the held M2 tracks over its sites as a whole,
+and a flop 25 sites wide can sit where one pin is covered. The next build
+should judge each signal pin's own access (the held M2 tracks over the pin,
+or the router's access points in the scratch session) before a spot is
+taken. The stitch change stays, since it halves what the links reroute.
 
 Not done yet
 ------------
 
-The repair after the groups, the held route of its delay cells, fill, the
+Both builds used the plan's mix of four NAND2 and two INV; the mix is now
+three and three (floorplan document, Spare cells). The repair after the
+groups, the held route of its delay cells, fill, the
 views, the spare map and picture, the trial of a metal-only buffer, the
 sign-off configuration's run and the own checks on the spare database have
 not run. ``signoff/ftm_engine_spares.toml`` holds the bounds derived in the

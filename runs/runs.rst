@@ -283,6 +283,15 @@ Runs
      - 0 (global route)
      - 1 router
      -
+   * - spare ECO on release 1.3, second build, private scan links (22)
+     - 27572ef
+     - held route of the groups, stopped on 1 marker at a spare's SI pin
+     -
+     -
+     -
+     - 0 (global route)
+     - 1 router
+     -
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

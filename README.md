@@ -65,9 +65,12 @@ count of the control logic's cell kinds (the first builds used the plan's
 mix), and the use of
 the spares in a metal fix in the integration notes. The first build's held
 route left one DRC marker, a short between a split scan link that also
-feeds logic and a held net, and stopped; the second build stitches each
-spare ahead of a register whose SI net feeds nothing else, and was still
-routing when this was written (`runs/22-spare-cells.rst`). The repair, fill,
+feeds logic and a held net, and stopped. The second build stitches each
+spare ahead of a register whose SI net feeds nothing else where it can
+(55 of 60), and its held route left one marker at the same spot, which
+turned out to be the SI pin of one spare flop under a held M2 wire
+(`runs/22-spare-cells.rst`). The next build has to judge each spare pin's
+own access before it takes a spot. The repair, fill,
 views, spare map, metal-only trial, the configuration
 `signoff/ftm_engine_spares.toml` and the own checks on the spare database
 have not run yet, so no release 1.4 figure stands.
@@ -200,8 +203,10 @@ Open items and known weaknesses:
   `result_ready`'s net that buffer cost the port's path into the new
   `result_data[57]` register 67 ps, which the setup repair won back with Vt
   swaps; port nets should be left without one (`runs/19-clipping-eco.rst`).
-- Release 1.4 is not built through: the held route's first build left one
-  marker (`runs/22-spare-cells.rst`), and nothing after it has run.
+- Release 1.4 is not built through: the held route's two builds each left
+  one marker at a spare flop's SI pin (`runs/22-spare-cells.rst`), and
+  nothing after it has run. Spots are chosen by the held M2 tracks over a
+  cell as a whole, not over each pin.
 - About 40 logic cells that the placer left inside the channel blockages
   between the SRAMs lie up to 90 um from a spare group, because the groups
   keep out of the channels. `scripts/spare_reach.tcl` counts them apart and
