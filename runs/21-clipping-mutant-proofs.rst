@@ -70,7 +70,7 @@ The cluster's connections were compared with the instances in the patched
 The formatter clocks its timestamp slot through the kit's clock gate, so
 the folders read the behavioural cell model that the bench uses and run in
 ``multiclock on``, where the clock is a free input. A first trial without
-helper facts, ``abc pdr`` on the whole ``clipped_reset`` miter, was stopped
+auxiliary assertions, ``abc pdr`` on the whole ``clipped_reset`` miter, was stopped
 by its 1,800 s limit at frame 68. The committed miters assert every
 register but the bits equal to its twin, and that the bits differ only
 while the ingress has no frame open and control and formatter are idle
