@@ -289,7 +289,9 @@ ci-function: model-tests
 	$(MAKE) clipping-source
 	cd build/clipping/src && $(PYTHON) tests/test_model.py
 	signoff run signoff/ftm_engine_clipping.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_clipping
-	signoff run signoff/ftm_engine_spares.toml --only lock,design -j 4 --out $(SIGNOFF_OUT)/ci_spares
+	$(MAKE) timestamp-source
+	cd build/timestamp/src && $(PYTHON) tests/test_model.py
+	signoff run signoff/ftm_engine_timestamp.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_timestamp
 
 # CI's layout goes to its own folder, so that its fast placement never feeds the full flow.
 CI_BUILD ?= build/ci
@@ -318,26 +320,26 @@ $(OUT)/views/ftm_engine.lef: $(OUT)/.views.stamp
 	cp $(OUT)/final.gds $(OUT)/views/ftm_engine.gds
 	cp constraints/func.sdc constraints/shift.sdc $(OUT)/views/
 
-# sign-off: every stage of the base, release 1.3's ECO and the spares from a clean build, then the
-# whole command on the three configurations in turn, with the project's own scripts on each beside it
+# sign-off: every stage of the base and of the ECOs of releases 1.3 and 1.4 from a clean build, then
+# the whole command on the three configurations in turn, with the project's own scripts on each beside it
 # The bumps feed the M9 straps of the routed block, so their points follow its outline, which the
 # ECOs keep. The sets of own checks run one after the other, because every make checks the
 # base's build stamps, and two of them side by side raced on one in release 1.3's clean run.
-signoff: final views clipping-views spares-views
+signoff: final views clipping-views timestamp-views
 	FTM_ODB=$(OUT)/final.odb FTM_OUT=signoff/power_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 	( checks=0; \
 	  $(MAKE) own-checks > $(OUT)/own_checks.log 2>&1 || checks=1; \
 	  $(MAKE) clipping-checks > $(CLIP)/own_checks.log 2>&1 || checks=1; \
-	  $(MAKE) spares-checks > $(SPARE)/own_checks.log 2>&1 || checks=1; \
+	  $(MAKE) timestamp-checks > $(TS)/own_checks.log 2>&1 || checks=1; \
 	  exit $$checks ) & own=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ftm_engine_clipping.toml -D build=$(CLIP_BUILD) -D base=$(BUILD) -j 8 \
 	  --out $(SIGNOFF_OUT)/ftm_engine_clipping $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ftm_engine_spares.toml -D build=$(SPARE_BUILD) -D clipping=$(CLIP_BUILD) -j 8 \
-	  --out $(SIGNOFF_OUT)/ftm_engine_spares $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ftm_engine_timestamp.toml -D build=$(TS_BUILD) -D base=$(CLIP_BUILD) -j 8 \
+	  --out $(SIGNOFF_OUT)/ftm_engine_timestamp $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
-	cat $(OUT)/own_checks.log $(CLIP)/own_checks.log $(SPARE)/own_checks.log; \
+	cat $(OUT)/own_checks.log $(CLIP)/own_checks.log $(TS)/own_checks.log; \
 	exit $$status
 
 own-checks: $(OUT)/final.gds
@@ -355,7 +357,7 @@ pictures: $(OUT)/final.odb
 	$(PYTHON_EXE) scripts/unit_picture.py $(OUT)/final.odb doc/pictures/units.png
 
 include eco/clipping.mk
-include eco/spares.mk
+include eco/timestamp.mk
 
 clean:
 	rm -rf $(OUT)

@@ -603,234 +603,6 @@ what the change may add, remove and reroute, from the change's own size:
        detailed router also moves neighbouring wires, and two nets for each
        of the 88 delay cells allowed above
 
-Spare cells
------------
-
-Release 1.4 adds groups of spare cells to release 1.3's routed block, so that
-a fix after tape-out can go in on the metal masks alone. The function and RTL
-are release 1.3's. ``eco/spares.py`` places and wires the groups on release
-1.3's final database, ``eco/held_route.py`` routes their nets with every other
-wire held, and ``make spares`` runs the whole ECO into ``build/spares``.
-
-Group mix
-~~~~~~~~~
-
-A group holds the cells that small control fixes need, all RVT, because a
-metal fix can't change a Vt:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Cell
-     - Count
-     - Use
-   * - ``tielo``, ``tiehi``
-     - TIELOx1, TIEHIx1
-     - 1 each
-     - hold every spare input at a steady level
-   * - ``nand2``
-     - NAND2xp5
-     - 3
-     - most of the control logic's gates reduce to NAND
-   * - ``nor2``
-     - NOR2xp33
-     - 2
-     -
-   * - ``inv``
-     - INVx1
-     - 3
-     - the AND, OR, AO and OA terms of a rebuilt gate
-   * - ``aoi22``, ``oai21``
-     - AOI22xp5, OAI21xp5
-     - 1 each
-     - select and enable terms
-   * - ``xnor2``
-     - XNOR2xp5
-     - 1
-     - compares
-   * - ``buf4``
-     - BUFx4
-     - 1
-     - a long new wire
-   * - ``hb1``
-     - HB1xp67
-     - 2
-     - hold repair, since a metal fix can add no delay cell
-   * - ``sdfh``
-     - SDFHx1
-     - 1
-     - a new register, in the scan chain
-
-The 17 cells take 5.13 um of row, 1.39 um2. ``eco/spare_group.txt`` holds the
-mix, and every spare script reads it from there.
-
-The mix comes from the cell kinds of the control units' logic in release
-1.3's netlist, counted by ``scripts/control_cell_kinds.py``: every gate in the
-fan-in cone of a register of measurement control, the offset and transform
-sequencers, the result formatter, or the ring and its crossings, with clock,
-hold and repair buffers left out. Of those 27,969 gates, by the spare kind
-that would rebuild them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Class
-     - Share
-   * - AO, OA
-     - 27.0%
-   * - XOR, XNOR
-     - 18.5%
-   * - AND, OR
-     - 17.5%
-   * - INV
-     - 12.3%
-   * - NAND
-     - 8.2%
-   * - NOR
-     - 6.2%
-   * - MAJ
-     - 5.7%
-   * - AOI
-     - 2.8%
-   * - OAI
-     - 1.6%
-
-The plan's group held four NAND2 and two INV. Inverters are the largest
-inverting class, and every AND, OR, AO and OA term rebuilt from NANDs and
-NORs needs one, so the group trades one NAND2 for a third INV. NAND still
-outnumbers NOR, by 3.4 to 1 in the control logic outside the sequencers'
-arithmetic. The counts say nothing for the buffer and hold cells, since the
-control logic holds almost no buffers; those come from release 1.3's ECO
-(five BUFx4 for slew) and from the metal fix's need to mend hold without a
-delay cell. Registers are 14% of the control cells, which alone would argue
-for two or three flops a group, but an SDFHx1 is six NAND2s wide, and a fix
-that needs more state can take a neighbouring group's flop. The first two
-spare ECO builds (run record "Release 1.4: spare cells by a held-wire ECO")
-used the plan's mix.
-
-Inputs go to the group's own tie nets: NAND, AOI, inverter, buffer, hold cell
-and XNOR inputs low, NOR and OAI inputs high, so that both tie cells carry
-loads and every output sits still. Outputs are left open. Spares are
-``dont_touch``, so the repair leaves them alone. A spare is named
-``spare_gRR_CC_KIND_N``: RR and CC are the group's grid point in tens of
-micrometres north and east of the core's origin, so ``spare_g12_10_nand2_3``
-is the third NAND of the group near (105, 127) um.
-
-Grid and area
-~~~~~~~~~~~~~
-
-The groups stand on a grid over the two standard-cell regions, at most 20 um
-apart, so that the corners of a grid cell lie at most 14 um from a point:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Size, um
-     - Grid
-     - Spacing, um
-   * - north band, above the SRAM halos
-     - 206.8 x 61.7
-     - 11 x 4
-     - 18.8 x 15.4
-   * - east strip, beside the SRAM row
-     - 51.5 x 86.0
-     - 3 x 5
-     - 17.2 x 17.2
-
-That is 59 groups. A group is added wherever a logic cell is still more than
-14 um from a group's box once the grid's groups are placed (one on the first
-build), so the block holds 60 groups, 1,020 cells and 83.1 um2. On the
-core's 30,545 um2 that adds 0.27 points of utilisation, from 54.84% to about
-55.1%, inside the outline's bound of 56% (about 350 um2 of spares).
-
-Each group takes free sites, once fill and decap are out, in the row nearest
-its point and one next to it. No start cell moves, and rows under the SRAM
-halos and in the channel blockages are not used. A spare's pins reach M2 by a
-via on the pin, and every M2 track above it that a held wire takes is lost to
-it, so each cell takes the free spot nearest the point among those under
-which few held M2 wires pass. The script counts, for each site, how many
-tracks of wire width the held M2 wires cover above it, and tries spots with
-none, then one, two, three and five, each in a window of 3 to 16 um. Where
-the free sites are busy the group then spreads along its rows (up to 29 um
-on the first build), which a fix pays for in wire.
-
-``scripts/spare_reach.tcl`` measures on the final database that every logic
-cell lies within 15 um of the box of a whole group. About 40 cells that the
-placer put inside the channel blockages between the SRAMs lie up to 90 um
-from a group. The groups keep out of the channels, which hold the SRAMs'
-pin wiring and hold buffers, so the script counts and measures those cells
-apart and does not judge them.
-
-Spare flops
-~~~~~~~~~~~
-
-Each flop's D pin is tied low, its SE pin joins the ``scan_enable`` net of its
-neighbour, and its clock pin goes on an ungated leaf of its domain. A group
-where at least a quarter of the registers within 15 um are on ``ring_clk``
-takes a ``ring_clk`` flop on a ``ring_clk`` leaf, in chain 7. There are four
-such groups, among the ring node and control registers on the north edge.
-Every other group takes a ``clk`` flop in one of chains 0 to 6. The flop goes
-into the chain just ahead of a register on the leaf (SI from that register's
-old predecessor, QN to its SI). The register is the nearest within 25 um
-whose SI net feeds nothing else, or, failing that, the one within 12 um whose
-SI net has the fewest pins, because in this block a QN net feeds logic as
-well as the next SI, and a split link reroutes that whole net. Chains grow by
-about eight flops each, well inside the scan check's balance.
-
-Held route
-~~~~~~~~~~
-
-Only the spares' nets change: the tie nets, the leaf nets and the
-``scan_enable`` nets that gain a pin, the split scan links, and the nets of
-any delay cell of the repair. ``eco/held_route.py`` writes the database as
-DEF and reads it into a scratch session. There every other net becomes a
-special net whose special wiring is exactly its own wires and vias, with
-its non-default rule left on, so the router treats it as fixed metal. The
-nets without wires are routed globally and in detail on M2 to M7, and each
-routed net's wire is then encoded again, op by op, in the patched database.
-No other net's wire is written. ``scripts/held_wires.py`` compares every
-net's wire codes and special wiring with release 1.3's final database and
-fails if a net that touches no new cell differs.
-
-The hold and setup repair of the base's ECO (``flow/eco.tcl``, hold to 8 ps
-and setup to 5 ps, as for release 1.3) runs after the groups' route on the
-extracted block. Its Vt swaps keep every wire. Its own route step is not
-used, because it takes the rule off the clock nets and lets the router move
-neighbours: the nets of its delay cells lose their wires and the held route
-routes them. Fill and decap go back after the last route.
-
-Bounds of the ECO
-~~~~~~~~~~~~~~~~~
-
-The ECO's sign-off configuration, ``signoff/ftm_engine_spares.toml``, holds
-the result to release 1.3's final database under ``[frozen]`` (placement,
-ports, pins, pin order, outline), with these goals:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Bound
-     - Derivation
-   * - cells moved
-     - 0
-     - groups take free sites only
-   * - cells removed
-     - 0
-     - fill and decap aside, which the check does not count
-   * - cells added
-     - 1,140
-     - the 1,020 spares, and a delay cell for each of the 120 scan
-       endpoints that the spare flops create or rewire (their own SI and
-       their successor's SI)
-   * - nets rerouted
-     - 600
-     - at most six nets a group (two tie nets, the new link, the split
-       link, the leaf and the ``scan_enable`` net), 360, and two nets for
-       each of the 120 delay cells
-
 Leakage recovery
 ----------------
 

@@ -1,17 +1,21 @@
-# Functional ECO of the estimate clipping flag on release 1.2's final database
+# Functional ECO on a released block's final database
+# Release 1.3 (the estimate clipping flag, on release 1.2) runs it with the defaults, and release
+# 1.4 (the timestamp mend, on release 1.3) sets FTM_ECO_NAME=timestamp and FTM_ECO_BASE=release_1_3.
 
 foreach variable {FTM_ODB_IN FTM_ODB_OUT FTM_CONES FTM_REPORT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    error "clipping: $variable is not set"
+    error "functional ECO: $variable is not set"
   }
 }
 source $::env(FTM_CONES)
+set eco_name [expr {[info exists ::env(FTM_ECO_NAME)] ? $::env(FTM_ECO_NAME) : "clipping"}]
+set eco_base [expr {[info exists ::env(FTM_ECO_BASE)] ? $::env(FTM_ECO_BASE) : "release_1_2"}]
 
 proc report_line {text} {
   set handle [open $::env(FTM_REPORT) a]
   puts $handle $text
   close $handle
-  puts "clipping: $text"
+  puts "$::eco_name: $text"
 }
 
 # The database keeps brackets in instance and net names escaped.
@@ -55,9 +59,9 @@ foreach point $change_points {
   lassign $point kind name pin net
   if {$kind eq "port"} {
     set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "clipping: the block has no port $name" }
+    if {$bterm eq "NULL"} { error "$::eco_name: the block has no port $name" }
     set buffer [[$bterm getNet] getFirstOutput]
-    if {$buffer eq "NULL"} { error "clipping: nothing drives port $name" }
+    if {$buffer eq "NULL"} { error "$::eco_name: nothing drives port $name" }
     set old_net [[[$buffer getInst] findITerm A] getNet]
     set old_driver [$old_net getFirstOutput]
     report_line [format "  port %-48s buffer %s, from %s (%s), which also drives %d other pins" $name \
@@ -81,13 +85,13 @@ foreach register $new_registers {
   lassign $register name
   set old [$block findInst [db_name $name]]
   if {$old ne "NULL"} {
-    $old rename "[$old getName]_release_1_2"
+    $old rename "[$old getName]_$eco_base"
     report_line "  $name was taken by a register of the block, which is now [$old getName]"
   }
 }
 foreach cell $cone_cells {
   lassign $cell name
-  if {[$block findInst $name] ne "NULL"} { error "clipping: the block already has an instance $name" }
+  if {[$block findInst $name] ne "NULL"} { error "$::eco_name: the block already has an instance $name" }
 }
 
 # nets of the cones
@@ -95,7 +99,7 @@ foreach cell $cone_cells {
 # block already has. An input port's net is the one behind its input buffers.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
-  if {$bterm eq "NULL"} { error "clipping: the block has no port $name" }
+  if {$bterm eq "NULL"} { error "$::eco_name: the block has no port $name" }
   set net [$bterm getNet]
   while {[llength [$net getITerms]] == 1} {
     set iterm [lindex [$net getITerms] 0]
@@ -112,9 +116,9 @@ foreach leaf $cone_leaves {
     set net [port_net $object]
   } else {
     set inst [$block findInst [db_name $object]]
-    if {$inst eq "NULL"} { error "clipping: the block has no register $object" }
+    if {$inst eq "NULL"} { error "$::eco_name: the block has no register $object" }
     set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} { error "clipping: $object/$pin drives no net" }
+    if {$net eq "NULL"} { error "$::eco_name: $object/$pin drives no net" }
   }
   dict set nets $net_name $net
   dict set touched [$net getName] $net
@@ -122,7 +126,7 @@ foreach leaf $cone_leaves {
 proc cone_net {name} {
   if {![dict exists $::nets $name]} {
     set net [odb::dbNet_create $::block $name]
-    if {$net eq "NULL"} { error "clipping: net $name can't be made" }
+    if {$net eq "NULL"} { error "$::eco_name: net $name can't be made" }
     dict set ::nets $name $net
     dict set ::touched $name $net
   }
@@ -134,7 +138,7 @@ proc cone_net {name} {
 set added {}
 foreach register $new_registers {
   lassign $register name master clock pins
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} { error "clipping: $name is a $master" }
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} { error "$::eco_name: $name is a $master" }
   set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] [db_name $name]]
   foreach {pin net_name} $pins {
     [$inst findITerm $pin] connect [cone_net $net_name]
@@ -145,7 +149,7 @@ foreach register $new_registers {
 foreach cell $cone_cells {
   lassign $cell name master pins
   set db_master [$db findMaster $master]
-  if {$db_master eq "NULL"} { error "clipping: no master $master" }
+  if {$db_master eq "NULL"} { error "$::eco_name: no master $master" }
   set inst [odb::dbInst_create $block $db_master $name]
   foreach {pin net_name} $pins {
     [$inst findITerm $pin] connect [cone_net $net_name]
@@ -243,7 +247,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 foreach inst [dict keys $added] {
-  if {![dict exists $location $inst]} { error "clipping: [$inst getName] connects to nothing placed" }
+  if {![dict exists $location $inst]} { error "$::eco_name: [$inst getName] connects to nothing placed" }
 }
 
 # long cone inputs
@@ -268,7 +272,7 @@ foreach leaf $cone_leaves {
     lappend loads $iterm
   }
   if {$far <= 40 * $dbu} continue
-  set name clipping_buffer[incr buffers]
+  set name ${eco_name}_buffer[incr buffers]
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $net
@@ -369,7 +373,7 @@ foreach inst [dict keys $added] {
       set nearest $flop
     }
   }
-  if {$nearest eq "NULL"} { error "clipping: no register on an ungated leaf of $clock" }
+  if {$nearest eq "NULL"} { error "$::eco_name: no register on an ungated leaf of $clock" }
 
   set leaf [[$nearest findITerm CLK] getNet]
   [$inst findITerm CLK] connect $leaf
@@ -377,7 +381,7 @@ foreach inst [dict keys $added] {
 
   set scan_in [$nearest findITerm SI]
   set chain_net [$scan_in getNet]
-  set link [odb::dbNet_create $block "clipping_scan_[$nearest getId]"]
+  set link [odb::dbNet_create $block "${eco_name}_scan_[$nearest getId]"]
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   [$inst findITerm SI] connect $chain_net
   $scan_in disconnect

@@ -1,13 +1,15 @@
 """Cones of a functional ECO, from the patched netlist and the released block's.
 
-Usage: netlist_cones.py PATCHED_NETLIST RELEASED_NETLIST RELEASED_SYNTHESIS OUTPUT_TCL
+Usage: netlist_cones.py PATCHED_NETLIST RELEASED_NETLIST RELEASED_SYNTHESIS OUTPUT_TCL [PREFIX]
+
+RELEASED_SYNTHESIS is the synthesis netlist whose numbered registers the released block carries,
+and PREFIX (clipping unless given) starts the names of the new gates and nets.
 """
 
 import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "CON", "SN", "GCLK"}
-PREFIX = "clipping"
 
 
 def read_netlist(path):
@@ -80,6 +82,7 @@ def support(net, ports, cells, drivers):
 
 def main():
     patched_path, released_path, synthesis_path, output_path = sys.argv[1:5]
+    prefix = sys.argv[5] if len(sys.argv) > 5 else "clipping"
     ports, cells = read_netlist(patched_path)
     _, released = read_netlist(released_path)
     _, synthesised = read_netlist(synthesis_path)
@@ -107,6 +110,30 @@ def main():
                 != support(synthesised[released_name][1]["D"], ports, synthesised, synthesised_drivers)):
             raise SystemExit("netlist_cones: numbered registers %s and %s have different inputs"
                              % (patched_name, released_name))
+
+    # Synthesis merges equal registers and keeps one of their names, and the patched netlist may
+    # keep another one than the released block. A new named register whose D net has the name of
+    # the D net of a released register that the patched netlist lacks is that register, if both
+    # read the same named registers and ports.
+    missing = {}
+    for name, (master, connections) in released.items():
+        if (is_register(master) and not numbered.match(name) and name not in cells
+                and name in synthesised and "D" in synthesised[name][1]):
+            missing.setdefault(synthesised[name][1]["D"], []).append(name)
+    merged = 0
+    for name, (master, connections) in sorted(cells.items()):
+        if (not is_register(master) or numbered.match(name) or name in renamed
+                or (name in released and is_register(released[name][0]))):
+            continue
+        candidates = missing.get(connections.get("D"), [])
+        if numbered.match(connections.get("D", "")) or len(candidates) != 1:
+            continue
+        if (support(connections["D"], ports, cells, patched_drivers)
+                != support(synthesised[candidates[0]][1]["D"], ports, synthesised, synthesised_drivers)):
+            raise SystemExit("netlist_cones: registers %s and %s share a D net name but not their inputs"
+                             % (name, candidates[0]))
+        renamed[name] = candidates[0]
+        merged += 1
 
     driver = {}
     loads = {}
@@ -172,7 +199,7 @@ def main():
             stack.extend(net for pin, net in connections.items() if pin not in OUTPUT_PINS)
 
     def net_name(net):
-        return PREFIX + "_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
+        return prefix + "_" + re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")
 
     def quoted(text):
         return "{" + text + "}"
@@ -191,7 +218,7 @@ def main():
         for name in sorted(cone):
             master, connections = cells[name]
             pins = " ".join("%s %s" % (pin, quoted(net_name(net))) for pin, net in sorted(connections.items()))
-            handle.write("  {%s %s {%s}}\n" % (quoted(PREFIX + "_" + name.strip("_")), master, pins))
+            handle.write("  {%s %s {%s}}\n" % (quoted(prefix + "_" + name.strip("_")), master, pins))
         handle.write("}\n")
         handle.write("# cone inputs that the released block already has: net, kind, object, pin\n")
         handle.write("set cone_leaves {\n")
@@ -205,7 +232,8 @@ def main():
         for kind, name, pin, net in targets:
             handle.write("  {%s %s %s %s}\n" % (kind, quoted(name), quoted(pin), quoted(net_name(net))))
         handle.write("}\n")
-    print("netlist_cones: %d numbered registers paired with the released block's" % len(renamed))
+    print("netlist_cones: %d numbered registers paired with the released block's, and %d merged ones"
+          % (len(renamed) - merged, merged))
     print("netlist_cones: %d new registers, %d change points, %d cone gates, %d leaves"
           % (len(new_registers), len(targets), len(cone), sum(1 for leaf in leaves.values() if leaf[0] != "new_register")))
 
