@@ -231,3 +231,47 @@ Release 1.3 review
        routing.
      - ``make clipping`` (the repair refuses fill); sign-off ``placement``
        and ``frozen`` of ``ftm_engine_clipping``
+
+Release 1.4 faults
+------------------
+
+Release 1.4 mends two faults of release 1.3's timestamp pairing, both of
+which hold for inputs that keep every rule of the interface description. Each
+case fails its testbench run on release 1.3's RTL and passes on release 1.4's.
+The testbench allows twelve runs, so these cases follow the older timestamp
+tests inside the runs named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A frame cut without a timestamp kept its number in the dropped set
+       through the three frames after it, so the next frame with that number
+       lost a timestamp sent ahead of its first beat and was sent with
+       ``TIMESTAMP_MISSING`` after the full wait.
+     - high
+     - A timestamp that is kept in the slot clears the whole set, because
+       timestamps come in frame order and no earlier frame's can follow it.
+     - ``+test=timestamp_wait`` (its second part, frame 1 cut after 40 beats);
+       model test ``test_timestamp_after_unstamped_cut``
+   * - A timestamp that came after its frame's wait had run out was judged
+       only by the distance of its number from the frame being measured.
+       With two cut frames in between it was kept as the next frame's, and
+       a later frame with its number was sent with another frame's
+       timestamp and no flag.
+     - high
+     - A wait that runs out puts the frame's number in the set, so its late
+       timestamp is discarded. A kept timestamp with another number than
+       the measured frame's belongs to a later frame, so the measurement
+       ends at once as missing and the timestamp stays, where release 1.3
+       discarded one two or three frames ahead. A first beat that cuts a
+       frame with the same number discards a timestamp with that number
+       already in the slot, which is the cut frame's.
+     - ``+test=timestamp_wait`` (its third part); ``+test=dropped_timestamps``
+       (its second and third parts: a cut with the same number, and a
+       timestamp two frames ahead); model tests
+       ``test_late_timestamp_after_cut_frames``, ``test_later_frames_timestamp``
+       and ``test_dropped_frames``

@@ -25,6 +25,12 @@ at FF in both modes, a clock skew of 29 ps, an insertion delay of 315 ps at
 SS, a port skew of 15 ps and the same drop. The port arcs tabled below are
 release 1.2's, and release 1.3's differ from them by the amounts above.
 
+Release 1.4 changes how the engine pairs timestamps with frames, by a
+functional ECO on release 1.3's routed block. Its views are under
+``views/timestamp/`` with the same macro name and pins. The interface
+description gives the timestamp rules and how they differ from those of
+earlier releases (section Timestamp stream).
+
 The views under ``views/`` are release 1.2's (run record "Release 1.2: hold
 margin for flat timing"): release 1.1's routed database with the ECO bringing hold
 at FF to 8 ps, by 44 slower Vt swaps on input buffers and 32 delay cells.
@@ -539,7 +545,7 @@ before the logic behind it enters reset, and it opens no earlier than three
 cycles after the reset ends. Counted in rising edges of the domain's clock, the
 logic enters reset at the fourth edge after the reset input falls and leaves it
 at the fourth edge after it rises, and the port opens at the seventh edge at
-the earliest.
+the earliest, so the first handshake can complete at the seventh edge.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +554,8 @@ the earliest.
      - Core domain
      - Ring domain
    * - ``rst_n`` alone
-     - measurement, timestamp slot and output register cleared, ``est_ready``,
+     - measurement, timestamp slot, discard set (interface description,
+       Timestamp stream) and output register cleared, ``est_ready``,
        ``ts_ready`` and ``result_valid`` low, and the engine then waits for a
        beat with ``est_first``
      - registers and configuration kept, and the counters keep their values
@@ -562,6 +569,12 @@ the earliest.
    * - both
      - as for each alone
      - as for each alone
+
+At power-up neither reset may be released before both have acted, that is
+before each has been low for at least four rising edges of its own running
+clock. Until then the flops of a domain are random, and the other domain would
+take them over through a crossing, as configuration into the core or as status
+into the ring registers.
 
 After a core reset ``est_ready`` stays low until the core holds its first copy
 of the configuration, at most 200 ns once both domains are out of reset. With
@@ -605,53 +618,6 @@ chain of odd length returns it inverted. The pattern generator must take the
 inversions along each chain from the netlist of the release. No chain ends on the first stage of a
 synchroniser.
 
-Spare cells
------------
-
-Release 1.4 adds spare cell groups to release 1.3's routed block, so that a
-fix after tape-out can go in on the metal masks alone (floorplan document,
-Spare cells, and run record "Release 1.4: spare cells by a held-wire ECO"). Its views are committed under ``views/spares/`` with the
-same macro name, and its LEF equals release 1.3's, because no port, pin or
-outline moved. ``views/spares/spare_map.csv`` lists every spare with its
-master, place, group and, for a flop, its clock, its scan enable net and its
-neighbours in the chain. The file is written from the final database by
-``scripts/spare_map.py``.
-
-Each group holds one tie-low and one tie-high cell, four NAND2xp5, two
-NOR2xp33, two INVx1, an AOI22xp5, an OAI21xp5, an XNOR2xp5, a BUFx4, two
-HB1xp67 hold cells and one SDFHx1 scan flop, all RVT. Every gate input sits
-on the group's own tie net (``spare_gRR_CC_low`` or ``spare_gRR_CC_high``)
-and every gate output is open. The name gives the group's grid point in tens
-of micrometres from the core's origin, north then east, and the kind and
-number of the cell, so ``spare_g12_10_nand2_3`` is the third NAND of the
-group at about (105, 127) um.
-
-A metal fix uses a spare as follows:
-
-#. Take the nearest group that holds the kind, from the map. Every logic
-   cell outside the SRAM channels is meant to lie within 15 um of one, as
-   ``scripts/spare_reach.tcl`` measures.
-#. Disconnect the spare's inputs from the tie net and connect them to the
-   fix's nets, and connect the output. The tie cell keeps its other loads.
-#. Route only the nets whose pins changed, with every other net held, by
-   the held route of ``eco/held_route.py`` with fill kept
-   (``FTM_FILL_KEPT=1``) and, where the fix must leave upper masks alone,
-   a top layer (``FTM_TOP_LAYER``). ``make spares-trial`` does all of this
-   for one buffer, and ``eco/spare_trial.toml`` shows how sign-off then
-   checks that cells, fill and the untouched masks are as before.
-#. Time the block again. A metal fix can't swap a Vt or add a delay cell,
-   so hold is mended with the group's two HB1xp67 cells, and setup only by
-   a shorter route or a stronger spare.
-
-Spare flops hang on an ungated leaf of their own clock and sit in the scan
-chains, so a fix that uses one must keep its clock and scan pins as they are
-and take only D (and QN, which also feeds the next flop's SI). Groups among
-the ring's registers hold a ``ring_clk`` flop in chain 7, and all others a
-``clk`` flop in chains 0 to 6, so that a fix in either domain makes no new
-crossing. The scan chains therefore grew by the spare flops, and their
-lengths and inversions in the map and the netlist supersede those of release
-1.3 for the pattern generator.
-
 Estimates
 ---------
 
@@ -674,5 +640,4 @@ Open items
 * There is no Liberty view for the shift mode, so shift timing at the chip
   level needs the netlist and SPEF with ``constraints/shift.sdc``.
 * The SRAM figures stay estimates until the SRAM has views at SS and FF.
-* Release 1.4's views and spare map are not committed yet, because its held
-  route has not closed (README, Status).
+* The block has no spare cells, so a fix after tape-out needs every layer.

@@ -5,7 +5,8 @@ Weathervane-FTM has two clock domains. The core runs on ``clk`` at 1.0 GHz and
 owns the estimate, timestamp and result streams. The register ring runs on
 ``ring_clk`` at 100 MHz, asynchronous to ``clk``, and owns the ring ports and the
 configuration and status registers. Every stream uses valid and ready, and a
-beat is transferred at a rising edge of its clock where both are high.
+beat is transferred at a rising edge of its clock where both are high. A
+source may lower valid before its beat has been taken.
 
 Ports
 -----
@@ -180,14 +181,18 @@ bits 31:0 (``i0`` in 15:0, ``q0`` in 31:16) and tone ``i`` of chain 1 in bits
 63:32. Tones are in ascending frequency, segment 0 first. The first beat has
 ``est_first`` high, the last ``est_last`` high, and every beat of the frame
 carries the same ``est_frame``. With one chain (``TWO_CHAINS`` = 0) bits 63:32
-are ignored.
+are ignored. ``est_frame`` counts frames modulo 4. Each frame carries the
+number after that of the frame before it, or the same number when it cuts
+that frame (see Framing rules).
 
 ``est_ready`` is high while the engine is waiting for a frame or is inside one.
 It goes low at the edge that accepts the frame's final beat and stays low until
-the last beat of that frame's result has been taken. Only one measurement is in
-flight. After a core reset ``est_ready`` also stays low until the core holds its
-first copy of the configuration (see Configuration crossing), which takes at
-most 20 ring cycles (200 ns) once both domains are out of reset.
+the last beat of that frame's result has been taken. It is high again no later
+than the third edge after the one that takes that beat, so the next frame can
+start at that edge. Only one measurement is in flight. After a core reset
+``est_ready`` also stays low until the core holds its first copy of the
+configuration (see Configuration crossing), which takes at most 20 ring cycles
+(200 ns) once both domains are out of reset.
 
 Framing rules, applied to accepted beats:
 
@@ -198,7 +203,8 @@ Framing rules, applied to accepted beats:
      - Outcome
    * - Beat without ``est_first`` while waiting for a frame
      - discarded, ``DISCARD_COUNT`` counts it
-   * - Beat with ``est_first`` inside a frame
+   * - Beat with ``est_first`` inside a frame (a late frame's discarded tail
+       included)
      - the unfinished frame is dropped without a result, ``DISCARD_COUNT``
        counts one, and this beat starts a new frame
    * - ``est_last`` on beat ``i`` < ``N`` - 1 (early)
@@ -212,66 +218,132 @@ Framing rules, applied to accepted beats:
        ``FRAMING_ERROR``. Inside a frame the unfinished frame is first dropped
        as above
 
-A framing error skips the computation, so its result follows within a few tens
-of cycles of the timestamp being matched.
+A framing error skips the computation. With its timestamp already in the slot,
+the result's first beat is offered at the 17th edge after the one that accepts
+the beat with ``est_last``.
 
 Timestamp stream
 ----------------
 
-The engine holds one timestamp. ``ts_ready`` is high while that slot is empty.
-A measurement of frame ``F`` looks at the slot when its arrivals are ready:
+The MAC hands over the receive timestamp of each frame, with the frame's
+number in ``ts_frame``, and it does so in frame order. A frame has at most one
+timestamp and may have none, and a timestamp may arrive before, during or after
+its frame's estimates. Each timestamp must be taken on the port before a later
+frame with the same number starts, and a frame that cuts it with the same
+number counts as such a later frame.
+
+The engine holds one timestamp, in its slot. ``ts_ready`` is high while the
+slot is empty, and a timestamp offered while the slot is full waits in the
+port. A measurement of frame ``F`` looks at the slot when its arrivals are
+ready:
 
 .. list-table::
    :header-rows: 1
 
    * - Slot
      - Outcome
+     - Releases 1.0 to 1.3
    * - empty
      - the measurement waits for a timestamp, for at most 65,536 cycles
-   * - ``ts_frame`` in the set of dropped frames
-     - discarded as soon as it is in the slot, whether or not a measurement
-       is waiting, ``DISCARD_COUNT`` counts it, and the number leaves the set
+     - the same
+   * - ``ts_frame`` in the discard set
+     - the timestamp is discarded (see below) and the measurement goes on
+       waiting
+     - the same
    * - ``ts_frame`` = ``F``
-     - used and the slot is emptied
-   * - ``ts_frame`` = ``F`` + 1 (mod 4)
-     - frame ``F``'s timestamp is taken as lost: result with
-       ``TIMESTAMP_MISSING`` and a timestamp of 0, slot kept for the next frame
-   * - ``ts_frame`` = ``F`` + 2 or ``F`` + 3 (mod 4)
-     - stale, discarded, ``DISCARD_COUNT`` counts it, and the measurement
-       looks again
+     - used, and the slot is emptied
+     - the same
+   * - any other number
+     - a later frame's timestamp, so that ``F``'s can no longer come. The
+       result is sent with ``TIMESTAMP_MISSING`` and a timestamp of 0, and
+       the timestamp stays in the slot for its own frame
+     - the same for ``F`` + 1. A timestamp of ``F`` + 2 or ``F`` + 3 was
+       discarded as stale, ``DISCARD_COUNT`` counted it, and the measurement
+       looked again
+   * - wait over with no timestamp kept
+     - the result is sent with ``TIMESTAMP_MISSING`` and a timestamp of 0,
+       and ``F`` enters the discard set
+     - ``F`` did not enter the set
 
-A timestamp may arrive before, during or after its frame's estimates. A
-timestamp for frame ``F`` + 1 sent while frame ``F`` is measured waits in the
-port until ``F``'s result has used the slot.
+A timestamp two or three frames ahead is therefore kept for its own frame,
+and the frames before it are sent with ``TIMESTAMP_MISSING`` as their arrivals
+become ready. For example, if frames 1 and 2 have no timestamp and timestamp 3
+is in the slot, frames 1 and 2 are sent without waiting and frame 3 is measured
+with timestamp 3.
 
-A measurement waits for a timestamp of its own number for at most 65,536
-``clk`` cycles (65.5 µs at 1.0 GHz), counted from the cycle its arrivals are
-ready, and timestamps discarded during the wait do not restart the count. If
-none has come by then, the result is sent with ``TIMESTAMP_MISSING`` and a
-timestamp of 0, as for a lost timestamp, and the slot is left as it is.
-Frame ``F``'s timestamp arriving after that is stale for the next frame and
-is discarded by the rules above. For a frame with a framing error the wait
-starts about a dozen cycles after its last beat is accepted, so its result
-begins about 65,550 cycles after that beat.
+The wait counts ``clk`` cycles (65.5 µs at 1.0 GHz), and timestamps discarded
+during it do not restart the count. The cycle at which the arrivals are ready
+can't be seen at the ports, so we place the wait by the edge R at which the
+result's first beat would be offered if the timestamp were already in the
+slot. The wait starts five cycles before R, and the first beat is offered five
+cycles after the start of the wait or after the edge that takes the timestamp,
+whichever is later. Without a timestamp the first beat is offered with
+``TIMESTAMP_MISSING`` at the 65,535th edge after R. A timestamp taken at least
+eight cycles before that edge is used, and one taken within those last eight
+cycles may be used or missed. For a frame with a framing error R is given
+under Framing rules, so its result with ``TIMESTAMP_MISSING`` is offered 65,552
+cycles after its last beat. For a measured frame R depends on the data, and a
+testbench can take it from a run of the same frame with its timestamp in the
+slot.
 
-The engine remembers which frame numbers belong to dropped frames, that is
-frames cut by a later ``est_first`` (see Framing rules). It keeps them in a
-set of four, one for each value of ``est_frame``. When a first beat is
-accepted, the number of the frame it cuts, if any, is put in the set, and then
-the beat's own number is taken out. A frame cut by one with the same number
-is therefore not in the set, because its timestamp can't be told from the new
-frame's, and the first timestamp with that number is matched to the new
-frame. A timestamp whose number is in the set is discarded as described in
-the table, and a core reset empties the set. The other rows of the table
-apply only to timestamps of frames that were not dropped.
+The discard set holds the numbers of frames whose timestamp, if it comes, is to
+be discarded. It has one entry for each value of ``est_frame`` and changes as
+follows:
 
-The MAC must hand each timestamp to the engine before a later frame with the
-same two-bit number starts, so it may hold the timestamps of at most three
-frames behind the slot. For example, if frames 0, 1 and 2 are each cut by the
-next ``est_first`` and frame 3 completes, the MAC may still hold timestamps 1
-to 3 while the slot holds timestamp 0. The engine discards timestamps 0, 1
-and 2 as each reaches the slot, ``DISCARD_COUNT`` grows by six (three frames
-and three timestamps), and frame 3 is measured with timestamp 3.
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Discard set
+     - Releases 1.0 to 1.3
+   * - a first beat with another number cuts frame ``F`` (a dropped frame, see
+       Framing rules)
+     - ``F`` enters
+     - the same
+   * - the wait of a measurement of ``F`` runs out with no timestamp kept in
+       the slot
+     - ``F`` enters, because its timestamp may still come
+     - no change
+   * - a timestamp whose number is in the set is discarded
+     - its number leaves
+     - the same
+   * - a first beat with number ``F`` is accepted
+     - ``F`` leaves, after the number of a frame that the beat cuts has entered
+     - the same
+   * - the slot holds a timestamp whose number is not in the set
+     - every number leaves, because timestamps come in frame order and no
+       earlier frame's timestamp can follow
+     - no change, so a dropped frame's number stayed in the set until a
+       timestamp with it was discarded or a first beat with it was accepted
+
+A timestamp in the slot whose number is in the set is discarded at the next
+edge, whether or not a measurement is waiting, and ``DISCARD_COUNT`` counts it.
+``ts_ready`` is high again no later than the second edge after the one that
+took the timestamp, or the third edge after the one that accepts a first beat
+that cuts its frame.
+
+When a first beat cuts a frame with the same number, that number stays out of
+the set. A timestamp with that number in the slot is the cut frame's, because
+the MAC hands it over before the new frame starts, and it is discarded and
+counted besides the dropped frame. This covers a timestamp taken up to the
+edge after the one that accepts the first beat, and one taken later belongs to
+the new frame. Releases 1.0 to 1.3 matched such a timestamp to the new frame.
+
+The MAC may hold the timestamps of up to three started frames behind the
+slot. For example, if frames 0, 1 and 2 are each cut by the next
+``est_first`` and frame 3 completes, the MAC may still hold timestamps 1 to 3
+while the slot holds timestamp 0. Each of timestamps 0, 1 and 2 is discarded
+once its frame has been cut and the timestamp is in the slot,
+``DISCARD_COUNT`` grows by six (three frames and three timestamps), and frame
+3 is measured with timestamp 3.
+
+The set can't tell a late timestamp from that of the next frame with the same
+number. After a frame that was dropped or whose wait ran out, if none of the
+three frames after it takes a timestamp, a timestamp with its number taken no
+later than the edge that accepts the fourth frame's first beat is taken for
+the old frame's late one and discarded. The fourth frame then waits for
+another timestamp. A timestamp taken after that edge is kept for the new
+frame.
 
 Result stream
 -------------
@@ -303,7 +375,7 @@ third. ``result_data`` is ``{flags[15:0], time[47:0]}``.
      - the frame broke the framing rules
    * - 7
      - ``TIMESTAMP_MISSING``
-     - no timestamp carried this frame's number
+     - no timestamp was used for this frame (see Timestamp stream)
    * - 8
      - ``EARLIEST_CHAIN``
      - beat 0 only: the chain that gave the earliest arrival
@@ -314,6 +386,11 @@ third. ``result_data`` is ``{flags[15:0], time[47:0]}``.
    * - 15:10
      -
      - 0
+
+``FRAME``, ``FRAMING_ERROR`` and ``TIMESTAMP_MISSING`` are the same on all three
+beats. ``ABSENT`` is set on beat 2 whenever the frame's ``TWO_CHAINS`` is 0, a
+framing error included. ``EARLIEST_CHAIN`` is 0 on beats 1 and 2 and wherever
+``FOUND`` is 0.
 
 ``CLIPPED`` is 1 on beat 1 when some beat that the frame took into its
 measurement carried ``i0`` or ``q0`` of -32,768 or +32,767, and on beat 2 when
@@ -366,6 +443,10 @@ value, sampled at the edge where the data beat is accepted. Writes to
 read-only or unused addresses are ignored, and reads of unused addresses
 return 0. A message already marked done is passed unchanged, whatever its
 node number.
+
+While ``ring_out_ready`` is high, a message's header leaves no later than the
+first ring edge after the one that accepts its data beat, and the data beat no
+later than the second. A header waits in the node until its data beat comes.
 
 A node keeps the beats of a message together. A data beat with no header
 before it is discarded, as is a header whose data beat never comes because the
@@ -431,6 +512,7 @@ Registers
      - 0
      - beats, frames and timestamps discarded since the core's last reset
 
+Bits outside a register's fields read 0, and writes to them are ignored.
 ``FRAME_COUNT`` and ``DISCARD_COUNT`` wrap at 2^16. The read-only registers 0x08
 to 0x0A are copied from the core when a measurement ends, so they hold the
 state at the end of the latest result and are never torn.
@@ -457,6 +539,13 @@ payload. If a result ends while a status handshake is running, the core sends
 its counters again once that handshake has finished, so the ring domain
 always ends up with the latest values, though it may skip one in between.
 
+The ring domain holds a result's values (or those of a later result) no later
+than 100 ns after the edge that takes the result's last beat, and a read whose
+data beat is accepted after that returns them. That bound covers a result
+that ends while a status handshake is running. With the crossing idle the
+values arrive within 40 ns, except in the first 64 cycles after a core reset,
+when no handshake starts.
+
 Resets
 ------
 
@@ -467,7 +556,8 @@ of the domain's clock from the fall of the reset input, the port's ready and
 valid outputs are low after the second edge, so no handshake completes at the
 third edge or later, and the logic is reset at the fourth edge. Counting from
 the rise of the reset input, the logic leaves reset at the fourth edge and the
-port opens no earlier than the seventh.
+port opens no earlier than the seventh, so the first handshake can complete at
+the seventh edge.
 
 .. list-table::
    :header-rows: 1
@@ -476,9 +566,10 @@ port opens no earlier than the seventh.
      - Core domain
      - Ring domain
    * - ``rst_n`` alone
-     - measurement, timestamp slot and output register cleared; ``est_ready``,
-       ``ts_ready`` and ``result_valid`` low; after release the engine waits for
-       a beat with ``est_first``; no status handshake starts for 64 cycles
+     - measurement, timestamp slot, discard set and output register cleared;
+       ``est_ready``, ``ts_ready`` and ``result_valid`` low; after release the
+       engine waits for a beat with ``est_first``; no status handshake starts
+       for 64 cycles
      - registers and configuration kept; ``FRAME_COUNT``, ``LAST_FLAGS`` and
        ``DISCARD_COUNT`` keep their last values until the next result
    * - ``ring_rst_n`` alone
@@ -491,6 +582,16 @@ port opens no earlier than the seventh.
    * - both
      - as for each alone
      - as for each alone
+
+A core reset forgets every frame before it, so the MAC must drop the
+timestamps it still holds for those frames. One handed over after the reset
+would be kept for a later frame with its number.
+
+At power-up neither reset may be released before both have acted, that is
+before each has been low for at least four rising edges of its own running
+clock. Until a domain's reset has acted its flops are random, and the other
+domain would take them over through a crossing (the configuration into the
+core, or the status into the ring registers).
 
 The payloads of both crossings are held in registers without reset, and each
 side starts a handshake only when it sees the other side idle. A core reset

@@ -1,20 +1,16 @@
 diff --git a/design.json b/design.json
-index acf0a4d..bfd13a1 100644
+index acf0a4d..b2e402b 100644
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,11 @@
+@@ -70,7 +70,7 @@
+       "+test=registers +case=tests/cases/short.hex +seed=8",
        "+test=one_beat +case=tests/cases/short.hex +seed=9",
        "+test=dropped_timestamps +case=tests/cases/short.hex +seed=10",
-       "+test=timestamp_wait +case=tests/cases/short.hex +seed=11",
--      "+test=config_edge +case=tests/cases/config.hex +seed=12"
-+      "+test=config_edge +case=tests/cases/config.hex +seed=12",
-+      "+test=unstamped_cut +case=tests/cases/config.hex +seed=13",
-+      "+test=late_timestamp +case=tests/cases/config.hex +seed=14",
-+      "+test=recut_timestamp +case=tests/cases/short.hex +seed=15",
-+      "+test=stamp_ahead +case=tests/cases/short.hex +seed=16"
+-      "+test=timestamp_wait +case=tests/cases/short.hex +seed=11",
++      "+test=timestamp_wait +case=tests/cases/config.hex +seed=11",
+       "+test=config_edge +case=tests/cases/config.hex +seed=12"
      ]
    },
-   "spec": "doc/specification.rst",
 diff --git a/model/generate_cases.py b/model/generate_cases.py
 index e3ee536..89b0f83 100644
 --- a/model/generate_cases.py
@@ -254,7 +250,7 @@ index 8ca93da..f1a8fe6 100644
            if (timestamp_found || timestamp_lost) begin
              state <= SUM_LOW;
 diff --git a/tb/ftm_engine_tb.sv b/tb/ftm_engine_tb.sv
-index 1256ca8..6eae347 100644
+index 1256ca8..ae0c887 100644
 --- a/tb/ftm_engine_tb.sv
 +++ b/tb/ftm_engine_tb.sv
 @@ -1256,31 +1256,33 @@ module ftm_engine_tb;
@@ -302,7 +298,17 @@ index 1256ca8..6eae347 100644
    endtask
  
    // Frames built from the case's one measurement
-@@ -1491,6 +1493,259 @@ module ftm_engine_tb;
+@@ -1457,7 +1459,9 @@ module ftm_engine_tb;
+     longint      missing_latency, normal_latency;
+ 
+     load_case();
++    keep_frame_under(16'h0000);
+     need_one_measurement();
++    apply_write(CONTROL, 16'h0000);
+     stamp = case_mem[ts_list[0]];
+     frame = stamp[67:66];
+     size = est_list.size();
+@@ -1491,6 +1495,276 @@ module ftm_engine_tb;
      check_status(1);
    endtask
  
@@ -367,8 +373,9 @@ index 1256ca8..6eae347 100644
 +
 +  // Frame 1 is cut without a timestamp, so its number leaves the discard set once frame 2's
 +  // timestamp is kept, and the next frame 1 keeps the timestamp sent ahead of its first beat.
-+  task automatic test_unstamped_cut();
++  task automatic test_unstamped_cut(int discard_base);
 +    int     size, first_base;
++    int     results_before = beats_matched;
 +    longint reference;
 +
 +    load_case();
@@ -384,7 +391,7 @@ index 1256ca8..6eae347 100644
 +    expect_measurement(2'd0, 48'd9, 1'b0);
 +    ts_send(timestamp_record(2'd0, 48'd9));
 +    send_beats(0, size, 2'd0);
-+    wait_results_within(3, 40_000, "frame 0");
++    wait_results_within(results_before + 3, 40_000, "frame 0");
 +    reference = result_cycle - last_beat_cycle;
 +
 +    $display("frame 1 cut after 40 full-scale beats by frame 2, timestamp 2 taken during frame 2");
@@ -400,17 +407,17 @@ index 1256ca8..6eae347 100644
 +        ts_send(timestamp_record(2'd2, 48'd200));
 +      end
 +    join
-+    wait_results_within(6, 40_000, "frame 2 after cutting frame 1");
++    wait_results_within(results_before + 6, 40_000, "frame 2 after cutting frame 1");
 +
 +    $display("frames 3 and 0, each with its timestamp taken before its beats");
 +    expect_measurement(2'd3, 48'd300, 1'b0);
 +    ts_send(timestamp_record(2'd3, 48'd300));
 +    send_beats(0, size, 2'd3);
-+    wait_results_within(9, 40_000, "frame 3");
++    wait_results_within(results_before + 9, 40_000, "frame 3");
 +    expect_measurement(2'd0, 48'd400, 1'b0);
 +    ts_send(timestamp_record(2'd0, 48'd400));
 +    send_beats(0, size, 2'd0);
-+    wait_results_within(12, 40_000, "frame 0 after frame 3");
++    wait_results_within(results_before + 12, 40_000, "frame 0 after frame 3");
 +
 +    // The first beat is accepted at the 300th edge after the one that takes the timestamp.
 +    $display("timestamp 1 taken 300 cycles before the next frame 1");
@@ -418,15 +425,16 @@ index 1256ca8..6eae347 100644
 +    ts_send(timestamp_record(2'd1, 48'd500));
 +    repeat (299) @(posedge clk);
 +    send_beats(0, size, 2'd1);
-+    wait_results_within(15, STAMP_LIMIT + 45_000, "frame 1 with its timestamp sent ahead");
++    wait_results_within(results_before + 15, STAMP_LIMIT + 45_000, "frame 1 with its timestamp sent ahead");
 +    check_latency(reference, "frame 1 with its timestamp sent ahead");
-+    check_status(1);
++    check_status(discard_base + 1);
 +  endtask
 +
 +  // Frame 1's timestamp comes after its wait has run out and must be discarded at once, and the
 +  // timestamps of the cut frames 2 and 3 with them, so that frame 0 and the next frame 1 get their own.
-+  task automatic test_late_timestamp();
++  task automatic test_late_timestamp(int discard_base);
 +    int     size;
++    int     results_before = beats_matched;
 +    longint reference, missing_latency;
 +
 +    load_case();
@@ -441,13 +449,13 @@ index 1256ca8..6eae347 100644
 +    expect_measurement(2'd0, 48'h100, 1'b0);
 +    ts_send(timestamp_record(2'd0, 48'h100));
 +    send_beats(0, size, 2'd0);
-+    wait_results_within(3, 40_000, "frame 0");
++    wait_results_within(results_before + 3, 40_000, "frame 0");
 +    reference = result_cycle - last_beat_cycle;
 +
 +    $display("frame 1 without a timestamp");
 +    expect_measurement(2'd1, '0, 1'b1);
 +    send_beats(0, size, 2'd1);
-+    wait_results_within(6, STAMP_LIMIT + 45_000, "frame 1 whose timestamp never came");
++    wait_results_within(results_before + 6, STAMP_LIMIT + 45_000, "frame 1 whose timestamp never came");
 +    missing_latency = result_cycle - last_beat_cycle;
 +    if (missing_latency < reference + STAMP_LIMIT - STAMP_MARGIN ||
 +        missing_latency > reference + STAMP_LIMIT + STAMP_MARGIN)
@@ -466,7 +474,7 @@ index 1256ca8..6eae347 100644
 +        send_beats(0, 40, 2'd2, 1'b1);
 +        send_beats(0, 40, 2'd3, 1'b1);
 +        send_beats(0, size, 2'd0);
-+        wait_results_within(9, 40_000, "frame 0 after the cut frames");
++        wait_results_within(results_before + 9, 40_000, "frame 0 after the cut frames");
 +        expect_measurement(2'd1, 48'h3_3333_3333, 1'b0);
 +        send_beats(0, size, 2'd1);
 +      end
@@ -477,14 +485,15 @@ index 1256ca8..6eae347 100644
 +        ts_send(timestamp_record(2'd1, 48'h3_3333_3333));
 +      end
 +    join
-+    wait_results_within(12, 40_000, "frame 1 after frame 0");
-+    check_status(5);
++    wait_results_within(results_before + 12, 40_000, "frame 1 after frame 0");
++    check_status(discard_base + 5);
 +  endtask
 +
 +  // When a frame is cut by one with its own number, the timestamp already in the slot is the cut
 +  // frame's and must be discarded, whether it came before or during its beats.
-+  task automatic test_recut_timestamp();
++  task automatic test_recut_timestamp(int discard_base);
 +    logic [47:0] base;
++    int          results_before = beats_matched;
 +    int          size, first_base;
 +
 +    load_case();
@@ -509,8 +518,8 @@ index 1256ca8..6eae347 100644
 +        ts_send(stamp_for(2'd1, 48'h0B00_0000));
 +      end
 +    join
-+    wait_results_within(3, 40_000, "frame 1 after cutting frame 1");
-+    check_status(2);
++    wait_results_within(results_before + 3, 40_000, "frame 1 after cutting frame 1");
++    check_status(discard_base + 2);
 +
 +    $display("frame 2 cut by frame 2, the cut frame's timestamp taken before its beats, the new one's after them");
 +    expect_measurement(2'd2, base + 48'h0D00_0000, 1'b0);
@@ -518,13 +527,27 @@ index 1256ca8..6eae347 100644
 +    send_beats(0, 40, 2'd2, 1'b1);
 +    send_beats(0, size, 2'd2);
 +    ts_send(stamp_for(2'd2, 48'h0D00_0000));
-+    wait_results_within(6, 40_000, "frame 2 after cutting frame 2");
-+    check_status(4);
++    wait_results_within(results_before + 6, 40_000, "frame 2 after cutting frame 2");
++    check_status(discard_base + 4);
++
++    // A later frame's timestamp in the slot is not the cut frame's, so it stays for its own frame
++    // and the frame that cuts goes out as missing without a wait.
++    $display("frame 3 cut by frame 3 with frame 0's timestamp in the slot, then frame 0");
++    ts_send(stamp_for(2'd0, 48'h0E00_0000));
++    expect_measurement(2'd3, '0, 1'b1);
++    send_beats(0, 40, 2'd3, 1'b1);
++    send_beats(0, size, 2'd3);
++    wait_results_within(results_before + 9, 40_000, "frame 3 with frame 0's timestamp in the slot");
++    expect_measurement(2'd0, base + 48'h0E00_0000, 1'b0);
++    send_beats(0, size, 2'd0);
++    wait_results_within(results_before + 12, 40_000, "frame 0 after cutting frame 3");
++    check_status(discard_base + 5);
 +  endtask
 +
 +  // Frame 3's timestamp sits in the slot while frames 1 and 2, which have none, are measured.
-+  task automatic test_stamp_ahead();
++  task automatic test_stamp_ahead(int discard_base);
 +    logic [47:0] base;
++    int          results_before = beats_matched;
 +    int          size;
 +    longint      reference;
 +
@@ -537,7 +560,7 @@ index 1256ca8..6eae347 100644
 +    expect_measurement(2'd0, base + 48'h0100_0000, 1'b0);
 +    ts_send(stamp_for(2'd0, 48'h0100_0000));
 +    send_beats(0, size, 2'd0);
-+    wait_results_within(3, 40_000, "frame 0");
++    wait_results_within(results_before + 3, 40_000, "frame 0");
 +    reference = result_cycle - last_beat_cycle;
 +
 +    $display("timestamp of frame 3 taken, then frames 1 and 2 without one");
@@ -546,7 +569,7 @@ index 1256ca8..6eae347 100644
 +      string what = $sformatf("frame %0d with frame 3's timestamp in the slot", f);
 +      expect_measurement(2'(f), '0, 1'b1);
 +      send_beats(0, size, 2'(f));
-+      wait_results_within(3 * f + 3, reference + STAMP_MARGIN, what);
++      wait_results_within(results_before + 3 * f + 3, reference + STAMP_MARGIN, what);
 +      check_latency(reference, what);
 +      if (ts_ready) fail($sformatf("%s: ts_ready high after the result, so the slot was emptied", what));
 +    end
@@ -554,22 +577,33 @@ index 1256ca8..6eae347 100644
 +    $display("frame 3 with its timestamp");
 +    expect_measurement(2'd3, base + 48'h0300_0000, 1'b0);
 +    send_beats(0, size, 2'd3);
-+    wait_results_within(12, reference + STAMP_MARGIN, "frame 3");
++    wait_results_within(results_before + 12, reference + STAMP_MARGIN, "frame 3");
 +    check_latency(reference, "frame 3");
-+    check_status(0);
++    check_status(discard_base);
 +  endtask
 +
    // The configuration copy changes at an edge that the ports do not show, so we find it. After a core
    // reset the crossing restarts, and est_ready rises at a fixed edge of its handshake. A write sent at
    // that edge therefore reaches the core copy a fixed number of edges later, every time.
-@@ -1704,6 +1959,10 @@ module ftm_engine_tb;
+@@ -1702,8 +1976,19 @@ module ftm_engine_tb;
+       "ring_reset": test_ring_reset();
+       "registers": test_registers();
        "one_beat": test_one_beat();
-       "dropped_timestamps": test_dropped_timestamps();
-       "timestamp_wait": test_timestamp_wait();
-+      "unstamped_cut": test_unstamped_cut();
-+      "late_timestamp": test_late_timestamp();
-+      "recut_timestamp": test_recut_timestamp();
-+      "stamp_ahead": test_stamp_ahead();
+-      "dropped_timestamps": test_dropped_timestamps();
+-      "timestamp_wait": test_timestamp_wait();
++      // The bench allows twelve runs, so the slot's later tests follow these two in the same run,
++      // each given the discards counted before it. Each starts with the slot empty and no number in
++      // the discard set, so its frame numbers start afresh.
++      "dropped_timestamps": begin
++        test_dropped_timestamps();
++        test_recut_timestamp(6);
++        test_stamp_ahead(11);
++      end
++      "timestamp_wait": begin
++        test_timestamp_wait();
++        test_unstamped_cut(1);
++        test_late_timestamp(2);
++      end
        "config_edge": test_config_edge();
        default: fail($sformatf("unknown +test=%s", test_name));
      endcase
