@@ -250,10 +250,26 @@ index 8ca93da..f1a8fe6 100644
            if (timestamp_found || timestamp_lost) begin
              state <= SUM_LOW;
 diff --git a/tb/ftm_engine_tb.sv b/tb/ftm_engine_tb.sv
-index 1256ca8..ae0c887 100644
+index 1256ca8..a294604 100644
 --- a/tb/ftm_engine_tb.sv
 +++ b/tb/ftm_engine_tb.sv
-@@ -1256,31 +1256,33 @@ module ftm_engine_tb;
+@@ -312,6 +312,7 @@ module ftm_engine_tb;
+   longint      last_beat_cycle = 0;
+   longint      result_cycle = 0;
+   int          ts_taken = 0;
++  longint      stamp_cycle = 0;
+   int          stamps_in_result = 0;
+ 
+   logic [64:0] expected_beats[$];
+@@ -386,6 +387,7 @@ module ftm_engine_tb;
+     if (ts_valid && ts_ready) begin
+       last_activity = cycle;
+       ts_taken++;
++      stamp_cycle = cycle;
+       if (est_blocked) stamps_in_result++;
+     end
+ 
+@@ -1256,31 +1258,33 @@ module ftm_engine_tb;
      wait_ns(300.0);
      check_status(0);
  
@@ -298,7 +314,7 @@ index 1256ca8..ae0c887 100644
    endtask
  
    // Frames built from the case's one measurement
-@@ -1457,7 +1459,9 @@ module ftm_engine_tb;
+@@ -1457,7 +1461,9 @@ module ftm_engine_tb;
      longint      missing_latency, normal_latency;
  
      load_case();
@@ -308,7 +324,7 @@ index 1256ca8..ae0c887 100644
      stamp = case_mem[ts_list[0]];
      frame = stamp[67:66];
      size = est_list.size();
-@@ -1491,6 +1495,276 @@ module ftm_engine_tb;
+@@ -1491,6 +1497,341 @@ module ftm_engine_tb;
      check_status(1);
    endtask
  
@@ -489,6 +505,71 @@ index 1256ca8..ae0c887 100644
 +    check_status(discard_base + 5);
 +  endtask
 +
++  // Frame 3's timestamp is taken at the edge where its wait runs out, so it is used and frame 3 stays
++  // out of the discard set. Three cut frames without a timestamp follow, so the next frame 3 keeps
++  // the timestamp sent ahead of it only if the set really stayed clear of 3.
++  // R is the edge where frame 3's result would come with its timestamp waiting in the slot, as
++  // frame 2 shows. This design runs the wait out at R + 65,530: a timestamp taken there is still
++  // used, and one taken an edge later is missed.
++  localparam longint EXPIRY_EDGE = STAMP_LIMIT - 6;
++
++  task automatic test_stamp_at_expiry(int discard_base);
++    int     size;
++    int     results_before = beats_matched;
++    longint reference, ready_edge, expiry;
++
++    load_case();
++    keep_frame_under(16'h0000);
++    need_one_measurement();
++    need_clean_case();
++    apply_write(CONTROL, 16'h0000);
++    size = est_list.size();
++    idle_limit = STAMP_LIMIT + 60_000;
++
++    // Frame numbers follow on from the late timestamp run
++    $display("frame 2 with its timestamp taken before its beats");
++    expect_measurement(2'd2, 48'h200, 1'b0);
++    ts_send(timestamp_record(2'd2, 48'h200));
++    send_beats(0, size, 2'd2);
++    wait_results_within(results_before + 3, 40_000, "frame 2");
++    reference = result_cycle - last_beat_cycle;
++
++    // We step past each edge before reading the monitor, which runs in the same slot as the drivers.
++    $display("frame 3 without a timestamp, then its timestamp taken as the wait runs out");
++    expect_measurement(2'd3, 48'hA_AAAA_AAAA, 1'b0);
++    send_beats(0, size, 2'd3);
++    #(clk_period * 0.1);
++    ready_edge = last_beat_cycle + reference;
++    expiry = ready_edge + EXPIRY_EDGE;
++    while (cycle < expiry - 1) begin
++      @(posedge clk);
++      #(clk_period * 0.1);
++    end
++    ts_send(timestamp_record(2'd3, 48'hA_AAAA_AAAA));
++    #(clk_period * 0.1);
++    $display("timestamp 3 taken at edge R + %0d", stamp_cycle - ready_edge);
++    if (stamp_cycle != expiry)
++      fail($sformatf("timestamp 3 taken at edge R + %0d, not at R + %0d where the wait runs out",
++                     stamp_cycle - ready_edge, EXPIRY_EDGE));
++    wait_results_within(results_before + 6, 40_000, "frame 3 with its timestamp taken as the wait runs out");
++    if (result_cycle != stamp_cycle + 5)
++      fail($sformatf("frame 3 result at edge R + %0d, expected R + %0d, five after the timestamp",
++                     result_cycle - ready_edge, EXPIRY_EDGE + 5));
++
++    // Frame 0's first beat comes 180 edges after timestamp 3 is taken, so the next frame 3 starts
++    // 300 edges after it.
++    $display("frames 0 to 2 cut without timestamps, timestamp 3 taken 300 cycles before the next frame 3");
++    expect_measurement(2'd3, 48'h5_5555_5555, 1'b0);
++    ts_send(timestamp_record(2'd3, 48'h5_5555_5555));
++    repeat (179) @(posedge clk);
++    for (int f = 0; f < 3; f++) send_beats(0, 40, 2'(f), 1'b1);
++    send_beats(0, size, 2'd3);
++    wait_results_within(results_before + 9, STAMP_LIMIT + 45_000, "frame 3 with its timestamp sent ahead");
++    $display("timestamp 3 taken %0d cycles before the first beat of frame 3", frame_start - stamp_cycle);
++    check_latency(reference, "frame 3 with its timestamp sent ahead");
++    check_status(discard_base + 3);
++  endtask
++
 +  // When a frame is cut by one with its own number, the timestamp already in the slot is the cut
 +  // frame's and must be discarded, whether it came before or during its beats.
 +  task automatic test_recut_timestamp(int discard_base);
@@ -585,7 +666,7 @@ index 1256ca8..ae0c887 100644
    // The configuration copy changes at an edge that the ports do not show, so we find it. After a core
    // reset the crossing restarts, and est_ready rises at a fixed edge of its handshake. A write sent at
    // that edge therefore reaches the core copy a fixed number of edges later, every time.
-@@ -1702,8 +1976,19 @@ module ftm_engine_tb;
+@@ -1702,8 +2043,20 @@ module ftm_engine_tb;
        "ring_reset": test_ring_reset();
        "registers": test_registers();
        "one_beat": test_one_beat();
@@ -603,6 +684,7 @@ index 1256ca8..ae0c887 100644
 +        test_timestamp_wait();
 +        test_unstamped_cut(1);
 +        test_late_timestamp(2);
++        test_stamp_at_expiry(7);
 +      end
        "config_edge": test_config_edge();
        default: fail($sformatf("unknown +test=%s", test_name));
