@@ -22,7 +22,11 @@ def main():
 
     text = open(cones).read()
     registers = set(re.findall(r"^\s*\{\{([^}]+)\} DFF", text, re.M))
-    gates = set(re.findall(r"^\s*\{\{(clipping_[^}]+)\} \w+_ASAP7_75t_", text, re.M))
+    prefix = re.search(r"^set cone_cells \{\s*\{\{([A-Za-z]+)_", text, re.M)
+    if not prefix:
+        raise SystemExit("eco_picture: no cone gates in %s" % cones)
+    prefix = prefix.group(1) + "_"
+    gates = set(re.findall(r"^\s*\{\{(%s[^}]+)\} \w+_ASAP7_75t_" % prefix, text, re.M))
     swapped = set(re.findall(r"^\s+(\S+) \S+_ASAP7_75t_\w+ to \S+_ASAP7_75t_\w+$", open(report).read(), re.M))
     if not registers or not gates:
         raise SystemExit("eco_picture: no registers or gates in %s" % cones)
@@ -53,7 +57,7 @@ def main():
         top.shapes(cells).insert(box)
         centre = box.center()
         marker = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
-        if name in registers or name.startswith("clipping_"):
+        if name in registers or name.startswith(prefix):
             top.shapes(added).insert(marker)
             counts["added"] += 1
         elif name in swapped:

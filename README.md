@@ -50,44 +50,49 @@ are estimates.
 
 ## Status
 
-Release 1.4, spare cells for metal-only fixes in release 1.3's routed
-block, is being built and is not signed off. The function, RTL and patch
-stay release 1.3's. `make spares` (`eco/spares.mk`) places 60 groups of 17
-RVT spares (1,020 cells, 84 um2) on release 1.3's final database with fill
-out, ties their inputs, hangs each spare flop on an ungated leaf of its
-clock and stitches it into that clock's chain, and routes only the spares'
-nets with every other wire held, by a scratch session from the DEF
-(`eco/held_route.py`). `scripts/held_wires.py` fails if any other net's
-wires or vias changed. The group mix, grid, area, stitch rule and the
-ECO's bounds are in the floorplan document (Spare cells), where the
-group's mix now trades one NAND2 of the plan for a third INVx1 after the
-count of the control logic's cell kinds (the first builds used the plan's
-mix), and the use of
-the spares in a metal fix in the integration notes. The first build's held
-route left one DRC marker, a short between a split scan link that also
-feeds logic and a held net, and stopped. The second build stitches each
-spare ahead of a register whose SI net feeds nothing else where it can
-(55 of 60), and its held route left one marker at the same spot, which
-turned out to be the SI pin of one spare flop under a held M2 wire
-(`runs/22-spare-cells.rst`). The next build has to judge each spare pin's
-own access before it takes a spot. The repair, fill,
-views, spare map, metal-only trial, the configuration
-`signoff/ftm_engine_spares.toml` and the own checks on the spare database
-have not run yet, so no release 1.4 figure stands.
+Release 1.4 mends how the engine pairs timestamps with frames (interface
+description, Timestamp stream). In release 1.3 a frame cut without a
+timestamp kept its number in the set of dropped frames for three frames, so
+the next frame with that number lost a timestamp sent ahead of its first
+beat, and a timestamp that came after its frame's wait had run out could be
+given to a later frame with the same number, which then left without a flag.
+Release 1.4 remembers a frame whose wait ran out, clears the set once a
+timestamp is kept (timestamps come in frame order), ends a measurement as
+missing at once when the slot holds a later frame's timestamp, and discards
+the timestamp of a frame cut by one with the same number. The RTL, model and
+test change is `eco/timestamp.patch`, which make applies after
+`eco/clipping.patch` to a copy under `build/timestamp`, and it goes into
+release 1.3's final database as a functional ECO by the same scripts as
+release 1.3 (`make timestamp timestamp-views`, floorplan document, Functional
+ECO of release 1.4). RELEASE14_STATUS
 
-Work of the same session that is done:
+The patched copy passes `signoff run signoff/ftm_engine_timestamp.toml
+--only lock,design,bench,coverage,mutants`: its twelve bench runs, coverage
+of 99.1% of lines and 99.2% of branches, and mutants at 96.7% and 85% with
+release 1.1's four survivors, which `tests/formal` proves. Two of the draw's
+mutants fell in the new logic and were caught. The bench's cases of the two
+faults, of a cut by a frame with the same number and of a timestamp two
+frames ahead fail on release 1.3's RTL and pass on release 1.4's. Two more
+cases guard details of the mend (a later frame's timestamp in the slot at
+such a cut, and a timestamp taken at the edge where the wait runs out), and
+each of eleven hand-made mutants of the new logic fails the bench (`runs/23-timestamp-eco.rst`).
+Release 1.3's bench run on release 1.4's RTL fails one run, `registers`,
+which sends timestamps two and three frames ahead and then a frame with the
+previous frame's number, against the numbering rule; release 1.4 keeps such
+timestamps for their frames. The patched bench's `registers` follows the
+rule.
 
-- Build stamps name every file relative to the checkout, so a copied build
-  under a checkout at another path reruns nothing, release 1.3's ECO
-  included (shown in `runs/22-spare-cells.rst`).
-- Both hand-made mutants of the clipping logic that survived the bench
-  (no reset of the clipping bits, beats outside a frame counted) are proved
-  unable to change a port (`tests/formal/clipped_reset`,
-  `tests/formal/clipped_outside`, `runs/21-clipping-mutant-proofs.rst`).
-- `scripts/cell_classes.tcl` counts spares as a class of their own, and
-  `scripts/spare_map.py`, `scripts/spare_reach.tcl`,
-  `scripts/spare_picture.py` and `scripts/control_cell_kinds.py` are ready
-  for the spare database.
+The block has no spare cells. A spare-cell ECO for release 1.3's routed
+block was scripted, but its held route never routed clean
+(`runs/22-spare-cells.rst`), and release 1.4 does not carry it. Its files
+stay in the tree outside the build and CI: `eco/spares.py`,
+`eco/held_route.py`, `eco/wire_shapes.py`, `eco/spare_group.txt`,
+`eco/spares.mk`, `eco/spare_trial.py`, `eco/spare_trial.toml`,
+`scripts/held_wires.py`, `scripts/spare_map.py`, `scripts/spare_reach.tcl`,
+`scripts/spare_picture.py`, `scripts/control_cell_kinds.py` and
+`signoff/ftm_engine_spares.toml`. They run at commit d17b912 (`make spares`
+on release 1.3's build), whose floorplan document (Spare cells) and
+integration notes describe the group mix, grid, stitch and use.
 
 Release 1.3 is signed off. Its clean run built release 1.2's base and then
 the ECO from a fresh clone of 28976e8 in 126 minutes on eight threads, and
@@ -203,22 +208,6 @@ Open items and known weaknesses:
   `result_ready`'s net that buffer cost the port's path into the new
   `result_data[57]` register 67 ps, which the setup repair won back with Vt
   swaps; port nets should be left without one (`runs/19-clipping-eco.rst`).
-- Release 1.4 is not built through: the held route's two builds each left
-  one marker at a spare flop's SI pin (`runs/22-spare-cells.rst`), and
-  nothing after it has run. Spots are chosen by the held M2 tracks over a
-  cell as a whole, not over each pin.
-- About 40 logic cells that the placer left inside the channel blockages
-  between the SRAMs lie up to 90 um from a spare group, because the groups
-  keep out of the channels. `scripts/spare_reach.tcl` counts them apart and
-  judges only the cells outside the channels, so the aim that every logic
-  cell lie within 15 um of a group is not met for them.
-- Where free sites are busy, a group spreads along its two rows (up to
-  29 um on the first build), because its cells take spots with few held M2
-  wires above them, and a fix pays for that in wire.
-- A split scan link reroutes the whole predecessor net, and in this block a
-  QN net also feeds logic. The stitch now prefers a register whose SI net
-  feeds nothing else, but five of the 60 links on the second build still
-  touch functional nets.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
@@ -330,8 +319,9 @@ It runs the model tests, `signoff run signoff/ftm_engine.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation of the RTL,
 then applies the release 1.3 patch to a copy (`make clipping-source`) and
 runs the patched model tests and `signoff run
-signoff/ftm_engine_clipping.toml --only design,bench` on it, and beside
-all that the flow through global placement, `signoff run --early` on the globally
+signoff/ftm_engine_clipping.toml --only design,bench` on it, does the same
+for release 1.4 (`make timestamp-source`, both patches, and
+`signoff/ftm_engine_timestamp.toml`), and beside all that the flow through global placement, `signoff run --early` on the globally
 placed database and the project's floorplan, pin plan, scan and constraint
 checks. The function checks and the flow run side by side. CI places
 globally without the timing-driven and routability passes, in its own build
@@ -346,9 +336,11 @@ of 29ea7b7 with an empty home folder, and 5.8 minutes at ee72edc.
 `make signoff` rebuilds every stage (synthesis, floorplan, placement, clock
 tree, routing, ECO, leakage recovery, fill, final database and views), then
 release 1.3's functional ECO on that final database (`make clipping
-clipping-views`), and runs the whole sign-off of both configurations,
-`signoff/ftm_engine.toml` and `signoff/ftm_engine_clipping.toml`, with the
-project's own scripts on both (`make own-checks clipping-checks`). `make pictures` draws the
+clipping-views`) and release 1.4's on release 1.3's (`make timestamp
+timestamp-views`), and runs the whole sign-off of the three configurations,
+`signoff/ftm_engine.toml`, `signoff/ftm_engine_clipping.toml` and
+`signoff/ftm_engine_timestamp.toml`, with the project's own scripts on each
+(`make own-checks clipping-checks timestamp-checks`). `make pictures` draws the
 unit picture from the final database, and `tests/formal/run.sh` runs the
 mutant proofs and the proofs of the register copies.
 
@@ -369,6 +361,6 @@ PASS from `signoff` counts as signed off.
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, the specification's limits and open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
-| `eco/` | release 1.3's patch (RTL, model, cases, bench), the cone finder and the functional ECO script |
-| `views/` | hand-off LEF and Liberty at SS and FF, written by `make views`; release 1.3's in `views/clipping/`, written by `make clipping-views` |
+| `eco/` | the patches of releases 1.3 and 1.4 (RTL, model, cases, bench), the cone finder and the functional ECO script; the spare-cell ECO's scripts, outside the build (see Status) |
+| `views/` | hand-off LEF and Liberty at SS and FF, written by `make views`; release 1.3's in `views/clipping/` and release 1.4's in `views/timestamp/`, written by `make clipping-views` and `make timestamp-views` |
 | `runs/` | the run table and a record of each run that decided something |
