@@ -603,6 +603,82 @@ what the change may add, remove and reroute, from the change's own size:
        detailed router also moves neighbouring wires, and two nets for each
        of the 88 delay cells allowed above
 
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 mends the timestamp pairing (interface description, Timestamp
+stream) in release 1.3's routed block, by the same scripts and in the same
+order as release 1.3. ``make timestamp-source`` applies ``eco/clipping.patch``
+and then ``eco/timestamp.patch`` to a copy in ``build/timestamp/src``, ``make
+timestamp-synth`` synthesises it with the base's rules, and that netlist is
+the equivalence reference of ``signoff/ftm_engine_timestamp.toml``.
+``eco/netlist_cones.py`` compares it with release 1.3's final netlist, and
+``eco/clipping.tcl`` edits release 1.3's final database, with its new gates
+and nets under a ``timestamp_`` prefix (``FTM_ECO_NAME``).
+
+Synthesis merges equal registers and keeps one of their names, and which
+one it keeps can change with an unrelated edit. The patched netlist keeps
+the eight address registers of the ingress SRAMs under ``u_ram_ing1``'s
+names, where release 1.3 has ``u_ram_ing0``'s. The cone finder pairs a new
+register with a released one that the patched netlist lacks when both read
+a D net of the same name and the same registers and ports, so these eight
+are not taken for new registers. The mend has one new register,
+``u_estimate_ingress.frame_recut``, and changes 57 more points that it
+reaches through logic: the 48 bits of the formatter's timestamp register,
+``timestamp_missing``, ``slot_full``, ``discard``, two bits of the
+formatter's one-hot state and the four bits of the dropped set. Their cones
+are 205 gates, of which 78 are the buffer trees that synthesis put on the
+found and lost decisions, which load all 48 timestamp bits.
+
+The ECO took out 36,264 FILLER and 56,214 DECAP cells, built the register
+(an SDFHx1 on the nearest ungated ``clk`` leaf, ahead of its neighbour in
+that chain) and the 205 gates, and gave four cone inputs more than 40 um
+from their new loads a BUFx4 at the driver, 210 cells in all. The sweep
+then removed 205 cells that drove nothing once the points had moved: 148
+gates of the old next-state logic, most of them the timestamp register's
+load and hold, with the 46 hold cells of the tree stage and 11 placement
+buffers that sat on those paths. No start cell moved, and 378 nets lost
+their wires and were routed again.
+
+.. image:: pictures/timestamp_eco.png
+
+The new cells (red) sit in the result formatter at the north-east and along
+the band towards the ingress, and the cells of the setup repair's Vt swaps
+are blue. The repair then took 9 Vt swaps for setup, and 29 delay cells
+where hold at FF missed 8 ps, on the paths from the slot into the timestamp
+register, whose hold cells went with the old logic. Fill, the final database
+and the views follow as for release 1.3 (run record "Release 1.4 ECO").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells moved
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - cells added
+     - 450
+     - the 210 cells of the change (1 register, 205 gates, 4 input
+       buffers), and at most four delay cells for each of the 60 endpoints
+       that the change creates or rewires (58 D pins, the new register's SI
+       and its successor's SI)
+   * - cells removed
+     - 263
+     - the old logic of the 58 rewired points, at most the 205 gates of the
+       new cones that replace it, and one hold or repair buffer on each
+       rewired D pin
+   * - nets rerouted
+     - 1,240
+     - twice the 380 nets that the change makes or rewires, and two nets for
+       each of the 240 delay cells allowed above
+
+The ECO's sign-off configuration, ``signoff/ftm_engine_timestamp.toml``,
+holds the result to release 1.3's final database under ``[frozen]`` as
+release 1.3's does to release 1.2's, with the removed cells listed as
+exceptions (``scripts/removed_cells.py`` writes the list from ``eco.rpt``).
+
 Leakage recovery
 ----------------
 

@@ -49,7 +49,7 @@ CLIP_ECO_INPUTS = eco/clipping.tcl $(ECO_INPUTS) constraints/func.sdc
 CLIP_HOLD_MARGIN  = 8
 CLIP_SETUP_MARGIN = 5
 
-$(CLIP)/.eco.stamp: $(CLIP)/cones.tcl FORCE
+$(CLIP)/.eco.stamp: $(CLIP)/cones.tcl $(OUT)/views/ftm_engine.lef FORCE
 	$(call stamp,$(COMMON_INPUTS) $(CLIP_ECO_INPUTS) $(CLIP)/cones.tcl $(OUT)/final.odb $(OUT)/views/ftm_engine_ss_ff.spef,$(DONT_USE) $(CLIP_HOLD_MARGIN) $(CLIP_SETUP_MARGIN))
 
 $(CLIP)/eco.odb: $(CLIP)/.eco.stamp

@@ -31,3 +31,19 @@ ftm_engine_clipping,setup_slack_ns,0.005006
 ftm_engine_clipping,synth_cells,56884
 ftm_engine_clipping,timed_endpoints,35800
 ftm_engine_clipping,wire_length_um,438523
+ftm_engine_timestamp,bench_butterflies,1
+ftm_engine_timestamp,bench_measurement_cycles,29203
+ftm_engine_timestamp,cell_area_um2,8203.31
+ftm_engine_timestamp,core_area_um2,30545.2
+ftm_engine_timestamp,die_area_um2,32095.4
+ftm_engine_timestamp,excepted_endpoints,1568
+ftm_engine_timestamp,exceptions,16
+ftm_engine_timestamp,hold_slack_ns,0.008413
+ftm_engine_timestamp,max_delays_ns,1
+ftm_engine_timestamp,measurement_cycle_margin,6097
+ftm_engine_timestamp,period_ns,1
+ftm_engine_timestamp,power_mw,70.9143
+ftm_engine_timestamp,setup_slack_ns,0.005006
+ftm_engine_timestamp,synth_cells,56144
+ftm_engine_timestamp,timed_endpoints,35805
+ftm_engine_timestamp,wire_length_um,439900
