@@ -27,9 +27,20 @@ release 1.2's, and release 1.3's differ from them by the amounts above.
 
 Release 1.4 changes how the engine pairs timestamps with frames, by a
 functional ECO on release 1.3's routed block. Its views are under
-``views/timestamp/`` with the same macro name and pins. The interface
-description gives the timestamp rules and how they differ from those of
-earlier releases (section Timestamp stream).
+``views/timestamp/`` with the same macro name and pins, and its LEF equals
+release 1.3's. The interface description gives the timestamp rules and how
+they differ from those of earlier releases (section Timestamp stream). Its
+Liberty views move the arcs of 247 pins against release 1.3's, 9 of them by
+more than 5 ps at SS and 2 at FF (``scripts/view_difference.py``). The
+largest is the setup of ``ts_valid``, 77 ps shorter at SS and 39 ps shorter
+at FF, where its path now ends in the ECO's new logic, while its hold at
+FF grows by 9.7 ps (from 38.1 to 47.8 ps on the falling input). The others stay
+within 11 ps (``est_ready`` +10.3 ps and ``ts_ready`` +9.7 ps clock to
+output at SS). Release 1.4's sign-off run on its stage-by-stage build gave
+setup +5.0 ps at SS and hold +8.4 ps at FF in both modes, a port skew of 14 ps and the same drop
+(run record "Release 1.4 ECO"). Hold keeps the ECO's 8 ps margin, 2 ps less
+than release 1.3, so a chip that times the block flat should check hold on
+the slot-to-timestamp paths of ``u_result_formatter``.
 
 The views under ``views/`` are release 1.2's (run record "Release 1.2: hold
 margin for flat timing"): release 1.1's routed database with the ECO bringing hold

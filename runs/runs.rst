@@ -292,6 +292,33 @@ Runs
      - 0 (global route)
      - 1 router
      -
+   * - releases 1.2 and 1.3 rebuilt from an empty build folder, views byte for byte as committed, slack from release 1.3's ECO report (23)
+     - 659150a
+     - base and release 1.3's ECO to views
+     - +5.0
+     - 0
+     - +10.5
+     - 0 (global route)
+     - 0 router
+     - 8,202
+   * - release 1.4 ECO on release 1.3's final database, whole sign-off run (fails only record, which has no row yet) (23)
+     - 659150a, views and bounds in 9d6f141
+     - ECO to GDS, whole sign-off run
+     - +5.0
+     - 0
+     - +8.4
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,203
+   * - release 1.4, the same build, recorded, SIGNOFF PASS (23)
+     - 9d6f141
+     - whole sign-off run, recorded
+     - +5.0
+     - 0
+     - +8.4
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,203
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

@@ -14,13 +14,16 @@ the slow corner.
 The routed block of release 1.2, release 1.1's layout with the 8 ps hold
 ECO (206.82 x 147.69 um core), lower signal
 metals only. Release 1.3 is the same layout with 215 cells added by a
-functional ECO, which the floorplan document marks. The six SRAMs stand in pairs along the south edge with their
+functional ECO, and release 1.4 release 1.3's with 210 cells added and 205
+removed by a second one, which the floorplan document marks. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east. The floorplan document shows the same block coloured by
 unit.
 
 ## Targets
 
+Release 1.4's figures come from the stage-by-stage build and its recorded
+sign-off run (`runs/23-timestamp-eco.rst`), not from a clean run.
 Release 1.3's figures come from its recorded clean run, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of commit 28976e8, and the release
 runs on that build (`runs/20-release-1.3.rst`). Release 1.2's come from its
@@ -29,24 +32,25 @@ its clean run at 6383dbc (`runs/16-release-1.1.rst`, which also compares
 release 1.0). Figures that cross an SRAM rest on its typical-only view and
 are estimates.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift | +5.0 ps func, +346 ps shift (ECO's own margin 5 ps, met) |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift | +10.5 ps func and shift (ECO's own margin 8 ps, met) |
-| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) | 29,203 cycles | 29,203 cycles |
-| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 57,002, 14% over (150 hold buffers) | 57,206, 14% over: 52,528 logic, 1,519 clock tree, 150 hold buffers, 3,005 other repair buffers, 4 ties |
-| Functional ECO (release 1.3) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | 0 moved; 215 added (at most 303), 11 removed (30), 468 nets rerouted (936) |
-| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | the same die, 54.8% |
-| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | the same within 0.02 points | RVT 91.9%, LVT 4.0%, SLVT 4.1% of cells (91.1%, 5.6%, 3.4% of area) |
-| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | the same | after the ECO SS 1.036, TT 0.806 mW |
-| Slew, capacitance, fanout | Liberty limits | met | met | met |
-| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 29 ps, 314 ps, 15 ps | 29 ps, 315 ps, 15 ps |
-| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 70.9 mW | 70.9 mW |
-| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% |
-| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 | none above M7 |
-| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | 0 and pass |
-| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% | 99.1% and 99.2% (patched bench) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 85% | 96.7% and 85% |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (stage-by-stage build) |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift | +5.0 ps func, +346 ps shift (ECO's own margin 5 ps, met) | +5.0 ps func, +341 ps shift (ECO's own margin 5 ps, met) |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift | +10.5 ps func and shift (ECO's own margin 8 ps, met) | +8.4 ps func and shift (ECO's own margin 8 ps, met) |
+| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) | 29,203 cycles | 29,203 cycles | 29,203 cycles |
+| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 57,002, 14% over (150 hold buffers) | 57,206, 14% over: 52,528 logic, 1,519 clock tree, 150 hold buffers, 3,005 other repair buffers, 4 ties | 57,240, 14% over: 52,586 logic, 1,519 clock tree, 133 hold buffers, 2,998 other repair buffers, 4 ties |
+| Functional ECO (release 1.3) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | 0 moved; 215 added (at most 303), 11 removed (30), 468 nets rerouted (936) | |
+| Functional ECO (release 1.4) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | | 0 moved; 239 added (at most 450), 205 removed (263), 651 nets rerouted (1,240) |
+| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | the same die, 54.8% | the same die, 54.8% |
+| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | the same within 0.02 points | RVT 91.9%, LVT 4.0%, SLVT 4.1% of cells (91.1%, 5.6%, 3.4% of area) | RVT 91.8%, LVT 4.0%, SLVT 4.2% of cells (91.0%, 5.6%, 3.4% of area) |
+| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | the same | after the ECO SS 1.036, TT 0.806 mW | after the ECO SS 1.040, TT 0.807 mW |
+| Slew, capacitance, fanout | Liberty limits | met | met | met | met (worst slew 0.312 ns of 0.32) |
+| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 29 ps, 314 ps, 15 ps | 29 ps, 315 ps, 15 ps | port skew 14 ps, port registers' mean insertion 315 ps |
+| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 70.9 mW | 70.9 mW | 70.9 mW |
+| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% |
+| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 | none above M7 | none above M7 |
+| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | 0 and pass | 0 and pass |
+| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% | 99.1% and 99.2% (patched bench) | 99.1% and 99.2% (patched bench) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 85% | 96.7% and 85% | 96.7% and 85% |
 
 ## Status
 
@@ -64,7 +68,19 @@ test change is `eco/timestamp.patch`, which make applies after
 `eco/clipping.patch` to a copy under `build/timestamp`, and it goes into
 release 1.3's final database as a functional ECO by the same scripts as
 release 1.3 (`make timestamp timestamp-views`, floorplan document, Functional
-ECO of release 1.4). RELEASE14_STATUS
+ECO of release 1.4). The ECO added 1 register, 205 gates and 4
+input buffers, removed the 205 cells of the old logic that drove nothing
+afterwards, moved no start cell and routed 379 nets clean, and the repair
+took 9 Vt swaps for setup and 29 delay cells for hold. On the
+stage-by-stage build (releases 1.2 and 1.3 rebuilt from an empty build folder, whose
+committed views came out byte for byte, then the ECO at 659150a with the
+configuration of 9d6f141), `signoff run signoff/ftm_engine_timestamp.toml
+--record` gave SIGNOFF PASS (30 passed), and the project's own scripts
+passed on it once `scripts/cell_classes.tcl` knew the ECO's buffer prefix
+(`runs/23-timestamp-eco.rst`). Release 1.4 is not released: its clean run
+(`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty
+build) and the `--release` runs have not been made, so it is not tagged,
+and its figures below come from the stage-by-stage build.
 
 The patched copy passes `signoff run signoff/ftm_engine_timestamp.toml
 --only lock,design,bench,coverage,mutants`: its twelve bench runs, coverage
@@ -208,6 +224,26 @@ Open items and known weaknesses:
   `result_ready`'s net that buffer cost the port's path into the new
   `result_data[57]` register 67 ps, which the setup repair won back with Vt
   swaps; port nets should be left without one (`runs/19-clipping-eco.rst`).
+- Release 1.4 is signed off only on its stage-by-stage build. Its clean run
+  and release runs are still to be made, and it is not tagged.
+- Release 1.4's hold at FF is +8.4 ps, at the ECO's 8 ps margin, on the
+  paths from the timestamp slot into the timestamp register. The margin
+  still covers the 4 to 6 ps that flat timing can lose, with 2 ps for the
+  difference between the ECO's timing and sign-off, but no more.
+- Release 1.4's worst slew is 0.312 ns against the limit of 0.32 ns, at
+  the D pin of `u_result_formatter.timestamp[46]`, on a buffer tree of the
+  new cones.
+- The ports can't tell a late timestamp from one sent ahead for the next
+  frame with the same number when the three frames between them take no
+  timestamp. Release 1.4 then discards it as the late one (interface
+  description, Timestamp stream), so that frame is sent with
+  `TIMESTAMP_MISSING`.
+- Release 1.4's ECO, like release 1.3's, copies each cone whole, so the
+  48 timestamp bits' load logic and the 78 buffers of its found and lost
+  decisions were built again beside the block's own and the old logic
+  swept. The cone finder pairs registers that synthesis merged under
+  another name by their D net's name and inputs; a merge that also renames
+  the D net would make them new registers.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
@@ -259,6 +295,15 @@ release 1.3 is rebuilt from its commit by the same command; `make final
 views` alone builds the base, and `make clipping clipping-views` the ECO on
 top of it.
 
+Release 1.4 is not released. Its figures come from the stage-by-stage
+build of this checkout (`runs/23-timestamp-eco.rst`): `make views
+clipping-views timestamp-views` from an empty build folder at 659150a, then
+`signoff run signoff/ftm_engine_timestamp.toml --record` with the
+configuration of 9d6f141. The release needs `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone with an empty build, which builds
+all three releases and signs off all three configurations, and the three
+`--release` runs on that build.
+
 Each release is rebuilt the same way from its own commit: clone it, link `build/` to an empty folder and run `make
 signoff`. The flow is pinned at eight
 threads, and release 1.1's clean run repeated the stage-by-stage build's
@@ -269,6 +314,13 @@ minutes in routing alone on the same kind of machine, so plan a release run
 for up to four hours on a slower one.
 
 ## Own scripts and mutants
+
+On release 1.4's stage-by-stage build the project's own scripts
+(`make timestamp-checks`) passed once `scripts/cell_classes.tcl` knew the
+ECO's buffer prefix: scan shift through the chains at 1,184, 1,184, 1,184,
+1,185, 1,186, 1,184, 1,184 and 199 flops, four states on the patched RTL,
+Vt shares, the floorplan check 14 of 14, and the cell and hold buffer
+counts.
 
 The project's own scripts ran in release 1.3's clean run on both
 configurations, those of the ECO right after `make signoff` in the same
@@ -331,7 +383,9 @@ minutes (commit 1961e94), and 13 minutes at 958e5dc beside a sign-off run: the f
 synthesis, 3 in the floorplan with the grid, 3 in placement and 2.5 in the
 early sign-off, and the function side about 8, most of it the 30 mutants.
 With the patched copy's checks added, CI took 7.2 minutes in a fresh clone
-of 29ea7b7 with an empty home folder, and 5.8 minutes at ee72edc.
+of 29ea7b7 with an empty home folder, and 5.8 minutes at ee72edc. With
+release 1.4's copy added it took 10.1 minutes in a fresh clone of 659150a
+with an empty home folder, beside a build of the layout.
 
 `make signoff` rebuilds every stage (synthesis, floorplan, placement, clock
 tree, routing, ECO, leakage recovery, fill, final database and views), then
