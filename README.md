@@ -244,6 +244,12 @@ Open items and known weaknesses:
   swept. The cone finder pairs registers that synthesis merged under
   another name by their D net's name and inputs; a merge that also renames
   the D net would make them new registers.
+- The interface description's response bounds (`est_ready` after a
+  result, `ts_ready` after a discard, the ring node, the status registers)
+  and the start of the timestamp wait in port terms come from simulation
+  probes run outside the repository and from reading the RTL. No committed
+  test holds the block to them, apart from the wait's length and its last
+  usable edge in `timestamp_wait`.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
