@@ -260,6 +260,19 @@ the repair brought to its 8 ps margin. That is still above the 4 to 6 ps
 that a chip's flat timing can lose on this kit, with 2 ps to spare instead
 of 4.
 
+``make signoff`` at 023c90b on the same build then rebuilt nothing (no
+stamp changed), ran the three configurations in turn and the three sets of
+own scripts, and exited 0 after 40 minutes::
+
+    SIGNOFF PASS ftm_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ftm_engine_clipping: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ftm_engine_timestamp: 31 passed; not applicable: antenna, levels, faults
+
+The last one compared the figures recorded just before (``record`` passed).
+Scan shift, four states, Vt shares and the floorplan check (14 of 14) passed
+on each release, and the cell counts were 57,206 and 57,240 for releases
+1.3 and 1.4.
+
 Not run: the clean run (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
 clone with an empty build) and the ``--release`` runs, so release 1.4 is not
 tagged.

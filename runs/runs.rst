@@ -319,6 +319,15 @@ Runs
      - 0 (incremental global route)
      - 0 router, 0 beyond stock
      - 8,203
+   * - make signoff on the same build, nothing rebuilt, SIGNOFF PASS in all three configurations, own scripts passing, exit 0 (23)
+     - 023c90b
+     - whole sign-off runs of releases 1.2, 1.3 and 1.4
+     - +5.0
+     - 0
+     - +8.4
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,203
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

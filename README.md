@@ -80,7 +80,11 @@ passed on it once `scripts/cell_classes.tcl` knew the ECO's buffer prefix
 (`runs/23-timestamp-eco.rst`). Release 1.4 is not released: its clean run
 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty
 build) and the `--release` runs have not been made, so it is not tagged,
-and its figures below come from the stage-by-stage build.
+and its figures below come from the stage-by-stage build. `make signoff`
+at 023c90b on that build rebuilt nothing and exited 0 in 40 minutes, with
+SIGNOFF PASS for all three configurations (`ftm_engine`,
+`ftm_engine_clipping` and `ftm_engine_timestamp`, the last against its
+recorded figures) and every set of own scripts passing.
 
 The patched copy passes `signoff run signoff/ftm_engine_timestamp.toml
 --only lock,design,bench,coverage,mutants`: its twelve bench runs, coverage
