@@ -36,9 +36,9 @@ largest is the setup of ``ts_valid``, 77 ps shorter at SS and 39 ps shorter
 at FF, where its path now ends in the ECO's new logic, while its hold at
 FF grows by 9.7 ps (from 38.1 to 47.8 ps on the falling input). The others stay
 within 11 ps (``est_ready`` +10.3 ps and ``ts_ready`` +9.7 ps clock to
-output at SS). Release 1.4's sign-off run on its stage-by-stage build gave
+output at SS). Release 1.4's recorded clean run gave
 setup +5.0 ps at SS and hold +8.4 ps at FF in both modes, a port skew of 14 ps and the same drop
-(run record "Release 1.4 ECO"). Hold keeps the ECO's 8 ps margin, 2 ps less
+(run record "Release 1.4: the timestamp mend by functional ECO"). Hold keeps the ECO's 8 ps margin, 2 ps less
 than release 1.3, so a chip that times the block flat should check hold on
 the slot-to-timestamp paths of ``u_result_formatter``.
 

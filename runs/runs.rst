@@ -328,6 +328,24 @@ Runs
      - 0 (incremental global route)
      - 0 router, 0 beyond stock
      - 8,203
+   * - release 1.4 clean run, make signoff from a fresh clone, recorded, SIGNOFF PASS in all three configurations, own scripts passing, exit 0 (24)
+     - 8c4f675
+     - base and both ECOs to GDS, whole sign-off runs, recorded
+     - +5.0
+     - 0
+     - +8.4
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,203
+   * - release 1.4, release runs of all three configurations on the clean run's build, SIGNOFF PASS (24)
+     - 8c4f675 and its recorded figures (tag v1.4)
+     - whole sign-off runs with the release bars
+     - +5.0
+     - 0
+     - +8.4
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,203
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

@@ -22,9 +22,11 @@ unit.
 
 ## Targets
 
-Release 1.4's figures come from the stage-by-stage build and its recorded
-sign-off run (`runs/23-timestamp-eco.rst`), not from a clean run.
-Release 1.3's figures come from its recorded clean run, `make signoff
+Release 1.4's figures come from its recorded clean run, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 8c4f675, and the release
+runs on that build (`runs/24-release-1.4.rst`). They equal those of the
+stage-by-stage build (`runs/23-timestamp-eco.rst`). Release 1.3's figures
+come from its recorded clean run, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of commit 28976e8, and the release
 runs on that build (`runs/20-release-1.3.rst`). Release 1.2's come from its
 own clean run at 10d3440 (`runs/18-release-1.2.rst`), and release 1.1's from
@@ -32,7 +34,7 @@ its clean run at 6383dbc (`runs/16-release-1.1.rst`, which also compares
 release 1.0). Figures that cross an SRAM rest on its typical-only view and
 are estimates.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 (stage-by-stage build) |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
 |---|---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift | +5.0 ps func, +346 ps shift (ECO's own margin 5 ps, met) | +5.0 ps func, +341 ps shift (ECO's own margin 5 ps, met) |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift | +10.5 ps func and shift (ECO's own margin 8 ps, met) | +8.4 ps func and shift (ECO's own margin 8 ps, met) |
@@ -71,20 +73,19 @@ release 1.3 (`make timestamp timestamp-views`, floorplan document, Functional
 ECO of release 1.4). The ECO added 1 register, 205 gates and 4
 input buffers, removed the 205 cells of the old logic that drove nothing
 afterwards, moved no start cell and routed 379 nets clean, and the repair
-took 9 Vt swaps for setup and 29 delay cells for hold. On the
-stage-by-stage build (releases 1.2 and 1.3 rebuilt from an empty build folder, whose
-committed views came out byte for byte, then the ECO at 659150a with the
-configuration of 9d6f141), `signoff run signoff/ftm_engine_timestamp.toml
---record` gave SIGNOFF PASS (30 passed), and the project's own scripts
-passed on it once `scripts/cell_classes.tcl` knew the ECO's buffer prefix
-(`runs/23-timestamp-eco.rst`). Release 1.4 is not released: its clean run
-(`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty
-build) and the `--release` runs have not been made, so it is not tagged,
-and its figures below come from the stage-by-stage build. `make signoff`
-at 023c90b on that build rebuilt nothing and exited 0 in 40 minutes, with
-SIGNOFF PASS for all three configurations (`ftm_engine`,
-`ftm_engine_clipping` and `ftm_engine_timestamp`, the last against its
-recorded figures) and every set of own scripts passing.
+took 9 Vt swaps for setup and 29 delay cells for hold
+(`runs/23-timestamp-eco.rst`).
+
+Release 1.4 is signed off. Its clean run, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of 8c4f675 with an empty build,
+built releases 1.2, 1.3 and 1.4 in 206 minutes on eight threads and gave
+SIGNOFF PASS for `ftm_engine` (28 passed), `ftm_engine_clipping` (29) and
+`ftm_engine_timestamp` (29), with every set of own scripts passing and exit
+0. The lock check had nothing to compare in that clone, and the release
+runs made it. Its final netlists, ECO reports, views and recorded figures equal those
+of the stage-by-stage build. The release runs of all three configurations
+on that build then gave SIGNOFF PASS with nothing pending
+(`runs/24-release-1.4.rst`).
 
 The patched copy passes `signoff run signoff/ftm_engine_timestamp.toml
 --only lock,design,bench,coverage,mutants`: its twelve bench runs, coverage
@@ -228,8 +229,6 @@ Open items and known weaknesses:
   `result_ready`'s net that buffer cost the port's path into the new
   `result_data[57]` register 67 ps, which the setup repair won back with Vt
   swaps; port nets should be left without one (`runs/19-clipping-eco.rst`).
-- Release 1.4 is signed off only on its stage-by-stage build. Its clean run
-  and release runs are still to be made, and it is not tagged.
 - Release 1.4's hold at FF is +8.4 ps, at the ECO's 8 ps margin, on the
   paths from the timestamp slot into the timestamp register. The margin
   still covers the 4 to 6 ps that flat timing can lose, with 2 ps for the
@@ -305,14 +304,20 @@ release 1.3 is rebuilt from its commit by the same command; `make final
 views` alone builds the base, and `make clipping clipping-views` the ECO on
 top of it.
 
-Release 1.4 is not released. Its figures come from the stage-by-stage
-build of this checkout (`runs/23-timestamp-eco.rst`): `make views
-clipping-views timestamp-views` from an empty build folder at 659150a, then
-`signoff run signoff/ftm_engine_timestamp.toml --record` with the
-configuration of 9d6f141. The release needs `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone with an empty build, which builds
-all three releases and signs off all three configurations, and the three
-`--release` runs on that build.
+Release 1.4 is the commit tagged `v1.4`. It adds the clean run's record,
+its rows in the run table, this README and the integration notes' source
+of figures to 8c4f675, and its other files equal 8c4f675's (the clean run
+wrote `runs/signoff.csv` again unchanged).
+The clean run cloned 8c4f675, linked `build/` to an empty folder and ran
+`make signoff SIGNOFF_FLAGS=--record`. The release runs ran on its build
+from a second clone of 8c4f675:
+
+    signoff run signoff/ftm_engine.toml -D build=build/ftm_engine --release
+    signoff run signoff/ftm_engine_clipping.toml -D build=build/clipping -D base=build/ftm_engine --release
+    signoff run signoff/ftm_engine_timestamp.toml -D build=build/timestamp -D base=build/clipping --release
+
+and every sign-off run gave SIGNOFF PASS. `make timestamp timestamp-views`
+builds release 1.4 on top of release 1.3's build.
 
 Each release is rebuilt the same way from its own commit: clone it, link `build/` to an empty folder and run `make
 signoff`. The flow is pinned at eight
@@ -325,9 +330,9 @@ for up to four hours on a slower one.
 
 ## Own scripts and mutants
 
-On release 1.4's stage-by-stage build the project's own scripts
-(`make timestamp-checks`) passed once `scripts/cell_classes.tcl` knew the
-ECO's buffer prefix: scan shift through the chains at 1,184, 1,184, 1,184,
+In release 1.4's clean run `make signoff` ran the own scripts of all three
+releases, and every one passed. On release 1.4 (`make timestamp-checks`)
+that is scan shift through the chains at 1,184, 1,184, 1,184,
 1,185, 1,186, 1,184, 1,184 and 199 flops, four states on the patched RTL,
 Vt shares, the floorplan check 14 of 14, and the cell and hold buffer
 counts.
