@@ -293,6 +293,11 @@ ci-function: model-tests
 	cd build/timestamp/src && $(PYTHON) tests/test_model.py
 	signoff run signoff/ftm_engine_timestamp.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_timestamp
 
+# The interface description's response bounds, held against release 1.4's patched copy
+.PHONY: response-bounds
+response-bounds: timestamp-source
+	tests/response/run.sh
+
 # CI's layout goes to its own folder, so that its fast placement never feeds the full flow.
 CI_BUILD ?= build/ci
 ci-layout:
