@@ -292,8 +292,9 @@ ci-function: model-tests
 	$(MAKE) timestamp-source
 	cd build/timestamp/src && $(PYTHON) tests/test_model.py
 	signoff run signoff/ftm_engine_timestamp.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_timestamp
+	$(MAKE) response-bounds
 
-# The interface description's response bounds, held against release 1.4's patched copy
+# response bounds of the interface description, on release 1.4's patched copy
 .PHONY: response-bounds
 response-bounds: timestamp-source
 	tests/response/run.sh

@@ -274,6 +274,15 @@ Runs
      -
      -
      -
+   * - response testbench on release 1.4's RTL, 30 items passing, 23 fail checks caught (25)
+     - after v1.4
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
    * - spare ECO on release 1.3, first build (22)
      - 869028d
      - held route of the groups, stopped on 1 marker

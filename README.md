@@ -247,12 +247,13 @@ Open items and known weaknesses:
   swept. The cone finder pairs registers that synthesis merged under
   another name by their D net's name and inputs; a merge that also renames
   the D net would make them new registers.
-- The interface description's response bounds (`est_ready` after a
-  result, `ts_ready` after a discard, the ring node, the status registers)
-  and the start of the timestamp wait in port terms come from simulation
-  probes run outside the repository and from reading the RTL. No committed
-  test holds the block to them, apart from the wait's length and its last
-  usable edge in `timestamp_wait`.
+- The response testbench (`tests/response`, `make response-bounds`) holds
+  release 1.4's RTL to the interface description's 30 response bounds, in
+  RTL simulation only and not on the netlist. Four of them needed a reading
+  that the interface description leaves open (`tests/response/README.md`),
+  and two (`est_ready` after the resets, the configuration write's 200 ns)
+  have about three times the margin that any small change of the RTL could
+  use up, so their fail check tightens the bound instead.
 - The SRAM view is typical only, so every figure that crosses an SRAM is an
   estimate, held with a 10% derate.
 - The block is 14% over the specification's estimate of about 50,000 cells
@@ -388,7 +389,8 @@ then applies the release 1.3 patch to a copy (`make clipping-source`) and
 runs the patched model tests and `signoff run
 signoff/ftm_engine_clipping.toml --only design,bench` on it, does the same
 for release 1.4 (`make timestamp-source`, both patches, and
-`signoff/ftm_engine_timestamp.toml`), and beside all that the flow through global placement, `signoff run --early` on the globally
+`signoff/ftm_engine_timestamp.toml`) and holds release 1.4 to the interface
+description's response bounds (`make response-bounds`), and beside all that the flow through global placement, `signoff run --early` on the globally
 placed database and the project's floorplan, pin plan, scan and constraint
 checks. The function checks and the flow run side by side. CI places
 globally without the timing-driven and routability passes, in its own build
