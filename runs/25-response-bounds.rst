@@ -58,8 +58,7 @@ the bound tightened below the measured figure. From an empty build folder:
     MUTANTS PASS: 23 checks caught
 
 Each of the 30 items failed at least once. ``run.sh`` itself failed with
-Verilator taken off the path, with a missing case file and with an unknown
-test name.
+Verilator taken off the path.
 
 Not covered
 -----------
