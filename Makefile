@@ -364,6 +364,7 @@ pictures: $(OUT)/final.odb
 
 include eco/clipping.mk
 include eco/timestamp.mk
+include eco/first_beat.mk
 
 clean:
 	rm -rf $(OUT)

@@ -228,9 +228,12 @@ Timestamp stream
 The MAC hands over the receive timestamp of each frame, with the frame's
 number in ``ts_frame``, and it does so in frame order. A frame has at most one
 timestamp and may have none, and a timestamp may arrive before, during or after
-its frame's estimates. Each timestamp must be taken on the port before a later
-frame with the same number starts, and a frame that cuts it with the same
-number counts as such a later frame.
+its frame's estimates. Sent before its frame's first beat, it is taken for an
+older frame's and discarded when the frame cuts one with the same number that
+has no timestamp, or in the case at the end of this section, so the MAC must
+then send it no earlier than the edge that accepts that beat. Each timestamp
+must be taken on the port before a later frame with the same number starts,
+and a frame that cuts it with the same number counts as such a later frame.
 
 The engine holds one timestamp, in its slot. ``ts_ready`` is high while the
 slot is empty, and a timestamp offered while the slot is full waits in the
@@ -318,16 +321,21 @@ follows:
 
 A timestamp in the slot whose number is in the set is discarded at the next
 edge, whether or not a measurement is waiting, and ``DISCARD_COUNT`` counts it.
+One taken at the edge that accepts a first beat with its number is the new
+frame's and is kept, since the beat takes the number out of the set. Releases
+1.0 to 1.4 discarded it.
 ``ts_ready`` is high again no later than the second edge after the one that
 took the timestamp, or the third edge after the one that accepts a first beat
 that cuts its frame.
 
 When a first beat cuts a frame with the same number, that number stays out of
-the set. A timestamp with that number in the slot is the cut frame's, because
-the MAC hands it over before the new frame starts, and it is discarded and
-counted besides the dropped frame. This covers a timestamp taken up to the
-edge after the one that accepts the first beat, and one taken later belongs to
-the new frame. Releases 1.0 to 1.3 matched such a timestamp to the new frame.
+the set. A timestamp with that number taken before the new frame's first beat
+is taken for the cut frame's, and it is discarded and counted besides the
+dropped frame. This covers a timestamp taken up to the edge before the one
+that accepts the first beat, and one taken at that edge or later belongs to
+the new frame. Release 1.4 also discarded one taken at that edge or the next,
+and releases 1.0 to 1.3 matched a timestamp taken before the first beat to the
+new frame.
 
 The MAC may hold the timestamps of up to three started frames behind the
 slot. For example, if frames 0, 1 and 2 are each cut by the next
@@ -339,11 +347,10 @@ once its frame has been cut and the timestamp is in the slot,
 
 The set can't tell a late timestamp from that of the next frame with the same
 number. After a frame that was dropped or whose wait ran out, if none of the
-three frames after it takes a timestamp, a timestamp with its number taken no
-later than the edge that accepts the fourth frame's first beat is taken for
-the old frame's late one and discarded. The fourth frame then waits for
-another timestamp. A timestamp taken after that edge is kept for the new
-frame.
+three frames after it takes a timestamp, a timestamp with its number taken
+before the edge that accepts the fourth frame's first beat is taken for the
+old frame's late one and discarded. The fourth frame then waits for another
+timestamp. A timestamp taken at that edge or later is kept for the new frame.
 
 Result stream
 -------------
