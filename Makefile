@@ -292,6 +292,9 @@ ci-function: model-tests
 	$(MAKE) timestamp-source
 	cd build/timestamp/src && $(PYTHON) tests/test_model.py
 	signoff run signoff/ftm_engine_timestamp.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_timestamp
+	$(MAKE) first-beat-source
+	cd build/first_beat/src && $(PYTHON) tests/test_model.py
+	signoff run signoff/ftm_engine_first_beat.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_first_beat
 	$(MAKE) response-bounds
 
 # response bounds of the interface description, on release 1.4's patched copy
@@ -326,17 +329,18 @@ $(OUT)/views/ftm_engine.lef: $(OUT)/.views.stamp
 	cp $(OUT)/final.gds $(OUT)/views/ftm_engine.gds
 	cp constraints/func.sdc constraints/shift.sdc $(OUT)/views/
 
-# sign-off: every stage of the base and of the ECOs of releases 1.3 and 1.4 from a clean build, then
-# the whole command on the three configurations in turn, with the project's own scripts on each beside it
+# sign-off: every stage of the base and of the ECOs of releases 1.3 to 1.5 from a clean build, then
+# the whole command on the four configurations in turn, with the project's own scripts on each beside it
 # The bumps feed the M9 straps of the routed block, so their points follow its outline, which the
 # ECOs keep. The sets of own checks run one after the other, because every make checks the
 # base's build stamps, and two of them side by side raced on one in release 1.3's clean run.
-signoff: final views clipping-views timestamp-views
+signoff: final views clipping-views timestamp-views first-beat-views
 	FTM_ODB=$(OUT)/final.odb FTM_OUT=signoff/power_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 	( checks=0; \
 	  $(MAKE) own-checks > $(OUT)/own_checks.log 2>&1 || checks=1; \
 	  $(MAKE) clipping-checks > $(CLIP)/own_checks.log 2>&1 || checks=1; \
 	  $(MAKE) timestamp-checks > $(TS)/own_checks.log 2>&1 || checks=1; \
+	  $(MAKE) first-beat-checks > $(FB)/own_checks.log 2>&1 || checks=1; \
 	  exit $$checks ) & own=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(SIGNOFF_OUT)/ftm_engine $(SIGNOFF_FLAGS) || status=1; \
@@ -344,8 +348,10 @@ signoff: final views clipping-views timestamp-views
 	  --out $(SIGNOFF_OUT)/ftm_engine_clipping $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ftm_engine_timestamp.toml -D build=$(TS_BUILD) -D base=$(CLIP_BUILD) -j 8 \
 	  --out $(SIGNOFF_OUT)/ftm_engine_timestamp $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ftm_engine_first_beat.toml -D build=$(FB_BUILD) -D base=$(TS_BUILD) -j 8 \
+	  --out $(SIGNOFF_OUT)/ftm_engine_first_beat $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own || status=1; \
-	cat $(OUT)/own_checks.log $(CLIP)/own_checks.log $(TS)/own_checks.log; \
+	cat $(OUT)/own_checks.log $(CLIP)/own_checks.log $(TS)/own_checks.log $(FB)/own_checks.log; \
 	exit $$status
 
 own-checks: $(OUT)/final.gds

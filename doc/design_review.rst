@@ -275,3 +275,30 @@ tests inside the runs named below.
        timestamp two frames ahead); model tests
        ``test_late_timestamp_after_cut_frames``, ``test_later_frames_timestamp``
        and ``test_dropped_frames``
+
+Release 1.5 faults
+------------------
+
+Release 1.5 mends one fault of release 1.4's timestamp slot, which holds for
+inputs that keep every rule of the interface description. Each case fails its
+testbench run on release 1.4's RTL and passes on release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The slot judged a timestamp against the discard set and the
+       same-number cut as they stood before a first beat that the port had
+       already accepted. A timestamp taken at that beat's edge, or at the
+       next edge after a cut by a frame with the same number, can only be
+       the new frame's, but it was discarded, and the new frame was sent
+       with ``TIMESTAMP_MISSING`` after the full wait.
+     - high
+     - A register beside the slot marks a timestamp taken before the last
+       accepted first beat. Only such a timestamp is discarded by the
+       same-number cut, or by the number that the beat takes out of the
+       set in the cycle before the set changes.
+     - COVERED_BY
