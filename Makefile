@@ -294,9 +294,9 @@ ci-function: model-tests
 	signoff run signoff/ftm_engine_timestamp.toml --only design,bench -j 4 --out $(SIGNOFF_OUT)/ci_timestamp
 	$(MAKE) response-bounds
 
-# response bounds of the interface description, on release 1.4's patched copy
+# response bounds of the interface description, on release 1.5's patched copy
 .PHONY: response-bounds
-response-bounds: timestamp-source
+response-bounds: first-beat-source
 	tests/response/run.sh
 
 # CI's layout goes to its own folder, so that its fast placement never feeds the full flow.

@@ -4,7 +4,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-source_dir=build/timestamp/src
+source_dir=build/first_beat/src
 out=build/response/mutants
 
 for tool in verilator python3 xargs; do
@@ -14,7 +14,7 @@ for tool in verilator python3 xargs; do
   fi
 done
 if [ ! -d "$source_dir/rtl" ]; then
-  echo "FAIL: $source_dir is missing, run make timestamp-source"
+  echo "FAIL: $source_dir is missing, run make first-beat-source"
   exit 1
 fi
 
@@ -30,8 +30,11 @@ checks=(
   "wait_length_long|ts_wait_error|ts_wait_length|"
   "wait_last_short|ts_wait_error|ts_wait_last_edge|"
   "recut_longer|ts_windows|ts_recut_discarded|"
+  "recut_early_ignored|ts_windows|ts_recut_discarded|"
   "recut_removed|ts_windows|ts_recut_kept|"
+  "early_cleared_late|ts_windows|ts_recut_kept|"
   "limit_clear_late|ts_windows|ts_limit_discarded|"
+  "opening_exception_removed|ts_windows|ts_limit_discarded|"
   "limit_clear_early|ts_windows|ts_limit_kept|"
   "ring_release_late|ring|ring_header ring_data|"
   "ring_header_early|ring|ring_header|"
@@ -96,12 +99,22 @@ mutants = {
         ("assign timestamp_found = slot_match && frame_offset == 2'd0;",
          "assign timestamp_found = slot_match && frame_offset == 2'd0 && wait_count < WAIT_BITS'(TIMESTAMP_WAIT - 14);")]),
     "recut_longer": ("result_formatter.sv", [
-        ("assign timestamp_dropped = slot_full & (dropped_frames[slot_frame] | (frame_recut & slot_frame == frame_number));",
-         "logic recut_seen;\n  always_ff @(posedge clk) recut_seen <= frame_recut;\n"
-         "  assign timestamp_dropped = slot_full & (dropped_frames[slot_frame] | ((frame_recut | recut_seen) & slot_frame == frame_number));")]),
+        ("  logic        slot_early;\n",
+         "  logic        slot_early;\n  logic        slot_loaded;\n  always_ff @(posedge clk) slot_loaded <= slot_load;\n"),
+        ("(frame_recut & slot_early & slot_frame == frame_number)",
+         "(frame_recut & ~slot_loaded & slot_frame == frame_number)")]),
+    "recut_early_ignored": ("result_formatter.sv", [
+        ("(frame_recut & slot_early & slot_frame == frame_number)",
+         "(frame_recut & slot_frame == frame_number)")]),
     "recut_removed": ("result_formatter.sv", [
-        ("assign timestamp_dropped = slot_full & (dropped_frames[slot_frame] | (frame_recut & slot_frame == frame_number));",
-         "assign timestamp_dropped = slot_full & dropped_frames[slot_frame];")]),
+        ("assign timestamp_dropped = slot_full & ((dropped_frames[slot_frame] & ~(frame_opening & opening_frame == slot_frame & ~slot_early))\n"
+         "                                          | (frame_recut & slot_early & slot_frame == frame_number));",
+         "assign timestamp_dropped = slot_full & dropped_frames[slot_frame] & ~(frame_opening & opening_frame == slot_frame & ~slot_early);")]),
+    "early_cleared_late": ("result_formatter.sv", [
+        ("  logic        slot_early;\n",
+         "  logic        slot_early;\n  logic        slot_loaded;\n  always_ff @(posedge clk) slot_loaded <= slot_load;\n"),
+        ("    end else if (slot_load) begin\n      slot_early <= 1'b0;",
+         "    end else if (slot_loaded) begin\n      slot_early <= 1'b0;")]),
     "limit_clear_late": ("estimate_ingress.sv", [
         ("        dropped_frames[beat_frame] <= 1'b0;\n      end\n",
          "      end\n      if (clear_late) begin\n        dropped_frames[clear_frame] <= 1'b0;\n      end\n"),
@@ -109,10 +122,15 @@ mutants = {
          "  logic clear_late;\n  logic [1:0] clear_frame;\n  always_ff @(posedge clk) begin\n"
          "    clear_late <= beat_valid && beat_first;\n    clear_frame <= beat_frame;\n  end\n\n"
          "  always_ff @(posedge clk) begin\n    if (beat_valid && beat_first) begin\n      frame_number <= beat_frame;")]),
+    "opening_exception_removed": ("result_formatter.sv", [
+        ("(dropped_frames[slot_frame] & ~(frame_opening & opening_frame == slot_frame & ~slot_early))",
+         "dropped_frames[slot_frame]")]),
     "limit_clear_early": ("estimate_ingress.sv", [
         ("        dropped_frames[beat_frame] <= 1'b0;\n      end\n",
          "        dropped_frames[beat_frame] <= 1'b0;\n      end\n      if (accept && est_first) begin\n"
-         "        dropped_frames[est_frame] <= 1'b0;\n      end\n")]),
+         "        dropped_frames[est_frame] <= 1'b0;\n      end\n"),
+        ("  assign frame_opening = beat_valid && beat_first;\n  assign opening_frame = beat_frame;",
+         "  assign frame_opening = accept && est_first;\n  assign opening_frame = est_frame;")]),
     "ring_release_late": ("ring_node.sv", [
         ("assign head_ready = (count == 2'd2) | ((count == 2'd1) & (~pending | release_header));",
          "assign head_ready = (count == 2'd2) | ((count == 2'd1) & ~pending);")]),

@@ -1220,7 +1220,7 @@ module response_tb;
     send_frame(frame, 2, 1'b0, cycle + 10);
     send_frame(frame, 1, 1'b1, cut_edge);
     send_stamp(frame, first_value, cut_edge + offset);
-    if (offset <= 1) send_stamp(frame, second_value, cut_edge + 200);
+    if (offset < 0) send_stamp(frame, second_value, cut_edge + 200);
     wait_results(earlier + 1, 100_000);
     if (est_taken[$].taken != cut_edge || stamp_taken[stamps].taken != cut_edge + offset)
       fail($sformatf("%s: cut at edge %0d, timestamp at %0d", where, est_taken[$].taken, stamp_taken[stamps].taken));
@@ -1228,7 +1228,7 @@ module response_tb;
       note("ts_recut_kept", real'(offset), where);
     end else begin
       note("ts_recut_discarded", real'(offset), where);
-      if (offset <= 1) check_error_result(results[earlier], frame, second_value, 1'b0, 1'b1, where);
+      if (offset < 0) check_error_result(results[earlier], frame, second_value, 1'b0, 1'b1, where);
     end
     clean_reset();
   endtask
@@ -1246,7 +1246,7 @@ module response_tb;
     send_frame(frame, 1, 1'b1, first_edge);
     next_frame = frame + 2'd1;
     send_stamp(frame, first_value, first_edge + offset);
-    if (offset <= 0) send_stamp(frame, second_value, first_edge + 300);
+    if (offset < 0) send_stamp(frame, second_value, first_edge + 300);
     wait_results(earlier + 1, 100_000);
     if (est_taken[$].taken != first_edge || stamp_taken[stamps].taken != first_edge + offset)
       fail($sformatf("%s: first beat at edge %0d, timestamp at %0d", where, est_taken[$].taken, stamp_taken[stamps].taken));
@@ -1254,7 +1254,7 @@ module response_tb;
       note("ts_limit_kept", real'(offset), where);
     end else begin
       note("ts_limit_discarded", real'(offset), where);
-      if (offset <= 0) check_error_result(results[earlier], frame, second_value, 1'b0, 1'b1, where);
+      if (offset < 0) check_error_result(results[earlier], frame, second_value, 1'b0, 1'b1, where);
     end
     clean_reset();
   endtask
@@ -1723,10 +1723,10 @@ module response_tb;
     define_item("ts_wait_start", "edges", 1'b1, 0.0, 1'b1, 0.0);
     define_item("ts_wait_length", "edges", 1'b1, real'(WAIT_EDGES), 1'b1, real'(WAIT_EDGES));
     define_item("ts_wait_last_edge", "edges", 1'b1, -7.0, 1'b0, 0.0);
-    define_item("ts_recut_discarded", "edges", 1'b0, 0.0, 1'b1, 1.0);
-    define_item("ts_recut_kept", "edges", 1'b1, 2.0, 1'b0, 0.0);
-    define_item("ts_limit_discarded", "edges", 1'b0, 0.0, 1'b1, 0.0);
-    define_item("ts_limit_kept", "edges", 1'b1, 1.0, 1'b0, 0.0);
+    define_item("ts_recut_discarded", "edges", 1'b0, 0.0, 1'b1, -1.0);
+    define_item("ts_recut_kept", "edges", 1'b1, 0.0, 1'b0, 0.0);
+    define_item("ts_limit_discarded", "edges", 1'b0, 0.0, 1'b1, -1.0);
+    define_item("ts_limit_kept", "edges", 1'b1, 0.0, 1'b0, 0.0);
     define_item("ring_header", "ring_edges", 1'b1, 1.0, 1'b1, 1.0);
     define_item("ring_data", "ring_edges", 1'b1, 1.0, 1'b1, 2.0);
     define_item("status_bound", "ns", 1'b0, 0.0, 1'b1, 100.0);

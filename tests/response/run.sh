@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Build the response testbench on release 1.4's patched copy and run it once for each entry.
+# Build the response testbench on release 1.5's patched copy and run it once for each entry.
 # Usage: tests/response/run.sh [ENTRY...]   (no argument runs every entry)
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-source_dir=build/timestamp/src
-design=build/timestamp/design.json
+source_dir=build/first_beat/src
+design=build/first_beat/design.json
 # mutants.sh names a mutant's RTL and build folders, and tightened bounds as plusargs
 rtl_dir=${RESPONSE_RTL:-$source_dir/rtl}
 out=${RESPONSE_OUT:-build/response}
@@ -20,7 +20,7 @@ for tool in verilator python3 timeout xargs sha256sum; do
   fi
 done
 if [ ! -f "$design" ]; then
-  echo "FAIL: $design is missing, run make timestamp-source"
+  echo "FAIL: $design is missing, run make first-beat-source"
   exit 1
 fi
 
