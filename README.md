@@ -248,7 +248,7 @@ Open items and known weaknesses:
   another name by their D net's name and inputs; a merge that also renames
   the D net would make them new registers.
 - The response testbench (`tests/response`, `make response-bounds`) holds
-  release 1.4's RTL to the interface description's 30 response bounds, in
+  release 1.5's RTL to the interface description's 30 response bounds, in
   RTL simulation only and not on the netlist. Four of them needed a reading
   that the interface description leaves open (`tests/response/README.md`),
   and two (`est_ready` after the resets, the configuration write's 200 ns)
@@ -389,7 +389,7 @@ then applies the release 1.3 patch to a copy (`make clipping-source`) and
 runs the patched model tests and `signoff run
 signoff/ftm_engine_clipping.toml --only design,bench` on it, does the same
 for release 1.4 (`make timestamp-source`, both patches, and
-`signoff/ftm_engine_timestamp.toml`) and holds release 1.4 to the interface
+`signoff/ftm_engine_timestamp.toml`) and holds release 1.5 to the interface
 description's response bounds (`make response-bounds`), and beside all that the flow through global placement, `signoff run --early` on the globally
 placed database and the project's floorplan, pin plan, scan and constraint
 checks. The function checks and the flow run side by side. CI places

@@ -4,15 +4,18 @@ The interface description gives bounds on how soon `ftm_engine` answers at
 its ports: when `est_ready` and `ts_ready` rise again, how long the
 timestamp wait lasts, how fast the ring node passes a message, when the ring
 registers hold a result's status, when a configuration write takes effect
-and how many edges each reset takes. `response_tb.sv` holds release 1.4 to
-every one of them. Release 1.4 is the base RTL with `eco/clipping.patch` and
-`eco/timestamp.patch` applied, as `make timestamp-source` writes it to
-`build/timestamp/src`, and the testbench is always built from that copy.
+and how many edges each reset takes. `response_tb.sv` holds release 1.5 to
+every one of them. Release 1.5 is the base RTL with `eco/clipping.patch`,
+`eco/timestamp.patch` and `eco/first_beat.patch` applied in that order, as
+`make first-beat-source` writes it to `build/first_beat/src`, and the
+testbench is always built from that copy. Release 1.4's copy no longer
+passes, because it discards a timestamp taken at the edge of a first beat
+with its number (`ts_recut_discarded` +1, `ts_limit_discarded` 0).
 
 `make response-bounds` rebuilds the copy if needed and calls `run.sh`, which
 builds the testbench with Verilator into `build/response/` and runs every
 entry, four at a time. A run from a clean build takes about 40 s, of which
-the build is 30 s. The script fails if a tool or file is missing, if the
+the build is 33 s. The script fails if a tool or file is missing, if the
 build fails, if any run fails or times out, or if a run does not report a
 PASS line for each item it owns. It then prints one line for each item with
 the worst figure over all runs and the run that gave it, and
@@ -48,7 +51,9 @@ saw fails that run.
 ## Items
 
 The sections are those of the interface description, and the figures come
-from the run of `make response-bounds` at the commit that added this folder.
+from a run of `make response-bounds` on release 1.5's copy. For the four
+same-number cut and known limit items a timestamp's place is its edge minus
+the edge that accepts the first beat, so one taken with the beat is at 0.
 
 | Item | Section | Bound | Worst measured | Run |
 |---|---|---|---|---|
@@ -61,10 +66,10 @@ from the run of `make response-bounds` at the commit that added this folder.
 | `ts_wait_start` | Timestamp stream | first beat offered at R or five edges after the timestamp is taken, whichever is later | 0 edges off | `ts_wait_error` |
 | `ts_wait_length` | Timestamp stream | without a timestamp, first beat offered with `TIMESTAMP_MISSING` at R + 65,535 | 65,535 edges | `ts_wait_error` |
 | `ts_wait_last_edge` | Timestamp stream | a timestamp taken 8 or more edges before R + 65,535 is used | earliest miss at 4 edges before | `ts_wait_error` |
-| `ts_recut_discarded` | Timestamp stream | with a same-number cut, a timestamp taken up to the edge after the cutting first beat is the cut frame's | latest discard at +1 | `ts_windows` |
-| `ts_recut_kept` | Timestamp stream | one taken later belongs to the new frame | earliest use at +2 | `ts_windows` |
-| `ts_limit_discarded` | Timestamp stream | after a dropped frame and three frames without a timestamp, one with its number taken up to the fourth frame's first beat is discarded | latest discard at 0 | `ts_windows` |
-| `ts_limit_kept` | Timestamp stream | one taken after that edge is kept for the new frame | earliest use at +1 | `ts_windows` |
+| `ts_recut_discarded` | Timestamp stream | with a same-number cut, a timestamp taken up to the edge before the one that accepts the cutting first beat is the cut frame's | latest discard at -1 | `ts_windows` |
+| `ts_recut_kept` | Timestamp stream | one taken at that edge or later belongs to the new frame | earliest use at 0 | `ts_windows` |
+| `ts_limit_discarded` | Timestamp stream | after a dropped frame and three frames without a timestamp, one with its number taken before the edge that accepts the fourth frame's first beat is discarded | latest discard at -1 | `ts_windows` |
+| `ts_limit_kept` | Timestamp stream | one taken at that edge or later is kept for the new frame | earliest use at 0 | `ts_windows` |
 | `result_next_beat` | Ports, Result stream | `result_ready` loads the output register, so the next beat is offered at the edge after a take | 1 edge | all |
 | `result_hold` | Result stream | `result_valid`, `result_data` and `result_last` hold while stalled | 0 changes | all |
 | `ring_header` | Register ring | with `ring_out_ready` high, a header leaves at the first ring edge after its data beat is accepted, not before | 1 ring edge | `ring` |
@@ -108,7 +113,7 @@ Some bounds need a reading that the interface description leaves open.
 | `est_ready_1`, `est_ready_2` | one-beat, early, late and measured frames, next frame waiting or up to 40 edges later, `result_ready` high, toggling, random and in stalls of up to 300 cycles |
 | `ts_ready` | discard-set timestamps with a measurement waiting or not, after a wait that ran out, and cuts by another number and the same number |
 | `ts_wait_error`, `ts_wait_measured` | timestamp taken from R - 12 to R + 12 and from R + 65,523 to R + 65,534, and none |
-| `ts_windows` | timestamp from 3 edges before to 4 edges after the cutting or fourth first beat |
+| `ts_windows` | timestamp from 3 edges before to 4 edges after the cutting first beat and to 3 edges after the fourth, and the new frame's own 200 or 300 edges after the beat when the first was taken before it |
 | `ring` | 1,500 random messages (own reads and writes, other nodes, done, stray data beats, replaced headers) with gaps, then 500 with `ring_out_ready` random, which are checked only for content |
 | `status_*` | ring clock offsets 3.3 to 4.45 ns at 10 ns, periods 9.987 to 10.013 ns at offsets 3.3 and 4.05 ns, result gaps up to 3,000 cycles, `result_ready` stalls, 16 core resets a run |
 | `config_*` | 80 `CONTROL` writes 250 to 600 ns apart, frames of 1 to 300 beats, three ring clocks |
@@ -125,8 +130,8 @@ breaks the bound by a cycle or more, and runs the entries that own the item.
 Where no small change of the RTL reaches the bound, the clean testbench runs
 with the bound tightened below the measured figure (`+high_ITEM=` or
 `+low_ITEM=`). A check is caught when `run.sh` fails and its summary fails
-the item. All 23 checks were caught in the run at the commit that added this
-folder, in about 6 minutes.
+the item. All 26 checks were caught in a run on release 1.5's copy, which
+took about 10 minutes.
 
 | Check | Change | Items failed, with the figure |
 |---|---|---|
@@ -139,10 +144,13 @@ folder, in about 6 minutes.
 | `wait_start_late` | a timestamp is matched a cycle after it reaches the slot | `ts_wait_start` 1 |
 | `wait_length_long` | the wait one cycle longer | `ts_wait_length` 65,536 |
 | `wait_last_short` | timestamps in the last 14 cycles of the wait ignored | `ts_wait_last_edge` -12 |
-| `recut_longer` | the same-number cut discards for one more cycle | `ts_recut_discarded` +2 |
+| `recut_longer` | the same-number cut also takes a timestamp taken at the first beat's edge | `ts_recut_discarded` 0 |
+| `recut_early_ignored` | the same-number cut ignores `slot_early` and takes one up to the next edge (release 1.4) | `ts_recut_discarded` +1 |
 | `recut_removed` | the same-number cut no longer discards (releases 1.0 to 1.3) | `ts_recut_kept` -3 |
+| `early_cleared_late` | a slot load clears `slot_early` a cycle late | `ts_recut_kept` -1 |
 | `limit_clear_late` | a first beat clears its number a cycle later | `ts_limit_discarded` +1 |
-| `limit_clear_early` | a first beat clears its number at its own edge | `ts_limit_kept` 0 |
+| `opening_exception_removed` | a timestamp taken at the edge of a first beat with its number is discarded (release 1.4) | `ts_limit_discarded` 0 |
+| `limit_clear_early` | a first beat clears its number at its own edge, and its exception holds a cycle early | `ts_limit_kept` -1 |
 | `ring_release_late` | a released header no longer moves to the output at once | `ring_header` 2, `ring_data` 3 |
 | `ring_header_early` | a header is offered before its data beat | `ring_header` 0 |
 | `status_sync_slow` | a third stage on the status request's synchroniser | `status_bound` 118.8 ns, `status_idle` 43.1 ns |
