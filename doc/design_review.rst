@@ -301,4 +301,8 @@ testbench run on release 1.4's RTL and passes on release 1.5's.
        accepted first beat. Only such a timestamp is discarded by the
        same-number cut, or by the number that the beat takes out of the
        set in the cycle before the set changes.
-     - COVERED_BY
+     - ``+test=timestamp_wait`` (its fifth part, a same-number cut with the
+       timestamp taken at the accepting edge and at the next one, and its
+       sixth part, a number in the discard set with the timestamp taken at
+       the accepting edge, each with a round at the edge before); the
+       response testbench's ``ts_recut_*`` and ``ts_limit_*`` items

@@ -679,6 +679,65 @@ holds the result to release 1.3's final database under ``[frozen]`` as
 release 1.3's does to release 1.2's, with the removed cells listed as
 exceptions (``scripts/removed_cells.py`` writes the list from ``eco.rpt``).
 
+Functional ECO of release 1.5
+-----------------------------
+
+Release 1.5 mends the slot's judgement of a timestamp taken at a first
+beat (interface description, Timestamp stream) in release 1.4's routed
+block, by the same scripts and in the same order. ``make first-beat-source``
+applies ``eco/clipping.patch``, ``eco/timestamp.patch`` and then
+``eco/first_beat.patch`` to a copy in ``build/first_beat/src``, and
+``eco/clipping.tcl`` edits release 1.4's final database with its new gates
+and nets under a ``first_beat_`` prefix. Against release 1.4's final
+netlist the cone finder paired 31 numbered and 10 merged registers and found
+one new register, ``u_result_formatter.slot_early``, and the same 57 points
+that release 1.4 changed, because the slot's discard decision feeds all of
+them. Their cones are 216 gates.
+
+The ECO added that register (an SDFHx1 on the nearest ungated ``clk``
+leaf), the 216 gates and six input buffers, 223 cells in all, and removed
+the 222 cells that drove nothing afterwards: 189 gates and 4 input buffers
+of release 1.4's ECO and the 29 delay cells of its repair. No start cell
+moved, and 374 nets lost their wires and were routed again. The repair took
+10 Vt swaps for setup, 31 slower swaps and 26 delay cells for hold at FF,
+again on the paths from the slot into the timestamp register.
+
+.. image:: pictures/first_beat_eco.png
+
+The new cells (red) sit where release 1.4's did, in the result formatter at
+the north-east and along the band towards the ingress, and the setup
+repair's Vt swaps are blue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells moved
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - cells added
+     - 463
+     - the 223 cells of the change (1 register, 216 gates, 6 input
+       buffers), and at most four delay cells for each of the 60 endpoints
+       that the change creates or rewires (58 D pins, the new register's SI
+       and its successor's SI)
+   * - cells removed
+     - 274
+     - the old logic of the 58 rewired points, at most the 216 gates of the
+       new cones that replace it, and one hold or repair buffer on each
+       rewired D pin
+   * - nets rerouted
+     - 1,232
+     - twice the 376 nets that the change makes or rewires (374 routed
+       again and the new register's two scan links), and two nets for each
+       of the 240 delay cells allowed above
+
+``signoff/ftm_engine_first_beat.toml`` holds the result to release 1.4's
+final database under ``[frozen]``, with the removed cells listed as
+exceptions.
+
 Leakage recovery
 ----------------
 
