@@ -31,6 +31,22 @@ ftm_engine_clipping,setup_slack_ns,0.005006
 ftm_engine_clipping,synth_cells,56884
 ftm_engine_clipping,timed_endpoints,35800
 ftm_engine_clipping,wire_length_um,438523
+ftm_engine_first_beat,bench_butterflies,1
+ftm_engine_first_beat,bench_measurement_cycles,29203
+ftm_engine_first_beat,cell_area_um2,8205.89
+ftm_engine_first_beat,core_area_um2,30545.2
+ftm_engine_first_beat,die_area_um2,32095.4
+ftm_engine_first_beat,excepted_endpoints,1572
+ftm_engine_first_beat,exceptions,16
+ftm_engine_first_beat,hold_slack_ns,0.007243
+ftm_engine_first_beat,max_delays_ns,1
+ftm_engine_first_beat,measurement_cycle_margin,6097
+ftm_engine_first_beat,period_ns,1
+ftm_engine_first_beat,power_mw,70.9183
+ftm_engine_first_beat,setup_slack_ns,0.005006
+ftm_engine_first_beat,synth_cells,56560
+ftm_engine_first_beat,timed_endpoints,35810
+ftm_engine_first_beat,wire_length_um,440542
 ftm_engine_timestamp,bench_butterflies,1
 ftm_engine_timestamp,bench_measurement_cycles,29203
 ftm_engine_timestamp,cell_area_um2,8203.31
