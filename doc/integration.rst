@@ -42,6 +42,23 @@ setup +5.0 ps at SS and hold +8.4 ps at FF in both modes, a port skew of 14 ps a
 than release 1.3, so a chip that times the block flat should check hold on
 the slot-to-timestamp paths of ``u_result_formatter``.
 
+Release 1.5 changes how the slot judges a timestamp taken at a frame's first
+beat, by a functional ECO on release 1.4's routed block. Its views are under
+``views/first_beat/`` with the same macro name and pins, and its LEF equals
+release 1.4's. The MAC's rule for a timestamp sent ahead of its frame is in
+the interface description (section Timestamp stream). Its Liberty views move
+the arcs of 247 pins against release 1.4's, 5 of them by more than 5 ps at SS
+and 2 at FF. ``est_first`` now also feeds the new ``slot_early`` register, so
+its setup grows by 9.4 ps at SS and 5.1 ps at FF and its hold shrinks by up
+to 6.6 ps. The setup of ``ts_valid`` grows by 8.8 ps at SS and its hold at FF
+by 11.8 ps on the rising input, and the clock to output of the others moves
+by at most 6.1 ps (``scan_out[6]``). Release 1.5's recorded sign-off run
+gave setup +5.0 ps at SS and hold +7.2 ps at FF in both modes, a port skew of
+15 ps and the same drop (run record "Release 1.5 ECO"). Hold is 0.8 ps under
+the ECO's 8 ps margin, on the path from ``slot_time[25]`` into
+``timestamp[25]`` of ``u_result_formatter``, so a chip that times the block
+flat should check hold on the slot-to-timestamp paths.
+
 The views under ``views/`` are release 1.2's (run record "Release 1.2: hold
 margin for flat timing"): release 1.1's routed database with the ECO bringing hold
 at FF to 8 ps, by 44 slower Vt swaps on input buffers and 32 delay cells.

@@ -355,6 +355,42 @@ Runs
      - 0 (incremental global route)
      - 0 router, 0 beyond stock
      - 8,203
+   * - response testbench on release 1.5's RTL, 30 items passing, 26 fail checks caught (26)
+     - ece6a7a
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.5 ECO on release 1.4's final database, from an empty build folder, stage by stage (26)
+     - ee94dbf
+     - base and three ECOs to GDS, views
+     - +5.0
+     - 0
+     - +7.2
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,206
+   * - release 1.5, sign-off runs of all four configurations on that build, recorded, SIGNOFF PASS (26)
+     - ee94dbf to 26bcf95
+     - whole sign-off runs, recorded
+     - +5.0
+     - 0
+     - +7.2
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,206
+   * - release 1.5, release runs of all four configurations on that build, SIGNOFF PASS (26)
+     - ee94dbf to 26bcf95 and the recorded figures
+     - whole sign-off runs with the release bars
+     - +5.0
+     - 0
+     - +7.2
+     - 0 (incremental global route)
+     - 0 router, 0 beyond stock
+     - 8,206
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

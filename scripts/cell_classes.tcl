@@ -25,9 +25,9 @@ foreach inst [$block getInsts] {
     set class clock_tree
   } elseif {[regexp {^(eco_)?hold[0-9]} $name]} {
     set class hold_buffers
-  } elseif {[regexp {^(place|wire|input|output|rebuffer|split|max_length|load_slew|repair|gate_clone|eco|clipping_buffer|timestamp_buffer)[0-9_]} $name]} {
+  } elseif {[regexp {^(place|wire|input|output|rebuffer|split|max_length|load_slew|repair|gate_clone|eco|clipping_buffer|timestamp_buffer|first_beat_buffer)[0-9_]} $name]} {
     set class repair_buffers
-  } elseif {[regexp {^(BUF|HB|INV)} $master] && ![regexp {^(_|u_|clipping_|timestamp_)} $name]} {
+  } elseif {[regexp {^(BUF|HB|INV)} $master] && ![regexp {^(_|u_|clipping_|timestamp_|first_beat_)} $name]} {
     error "cell_classes: [$inst getName] ($master) is a buffer of no known class"
   } else {
     set class logic

@@ -14,15 +14,19 @@ the slow corner.
 The routed block of release 1.2, release 1.1's layout with the 8 ps hold
 ECO (206.82 x 147.69 um core), lower signal
 metals only. Release 1.3 is the same layout with 215 cells added by a
-functional ECO, and release 1.4 release 1.3's with 210 cells added and 205
-removed by a second one, which the floorplan document marks. The six SRAMs stand in pairs along the south edge with their
+functional ECO, release 1.4 release 1.3's with 210 cells added and 205
+removed by a second one, and release 1.5 release 1.4's with 223 added and
+222 removed by a third, which the floorplan document marks. The six SRAMs stand in pairs along the south edge with their
 pins facing three channels, and the logic fills the band above them and the
 strip to the east. The floorplan document shows the same block coloured by
 unit.
 
 ## Targets
 
-Release 1.4's figures come from its recorded clean run, `make signoff
+Release 1.5's figures come from its recorded sign-off run and the release
+runs on a build made from an empty folder, stage by stage (run record
+"Release 1.5 ECO", `runs/26-first-beat-eco.rst`); no clean run from a fresh
+clone was made for it. Release 1.4's figures come from its recorded clean run, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of commit 8c4f675, and the release
 runs on that build (`runs/24-release-1.4.rst`). They equal those of the
 stage-by-stage build (`runs/23-timestamp-eco.rst`). Release 1.3's figures
@@ -34,27 +38,79 @@ its clean run at 6383dbc (`runs/16-release-1.1.rst`, which also compares
 release 1.0). Figures that cross an SRAM rest on its typical-only view and
 are estimates.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift | +5.0 ps func, +346 ps shift (ECO's own margin 5 ps, met) | +5.0 ps func, +341 ps shift (ECO's own margin 5 ps, met) |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift | +10.5 ps func and shift (ECO's own margin 8 ps, met) | +8.4 ps func and shift (ECO's own margin 8 ps, met) |
-| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) | 29,203 cycles | 29,203 cycles | 29,203 cycles |
-| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 57,002, 14% over (150 hold buffers) | 57,206, 14% over: 52,528 logic, 1,519 clock tree, 150 hold buffers, 3,005 other repair buffers, 4 ties | 57,240, 14% over: 52,586 logic, 1,519 clock tree, 133 hold buffers, 2,998 other repair buffers, 4 ties |
-| Functional ECO (release 1.3) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | 0 moved; 215 added (at most 303), 11 removed (30), 468 nets rerouted (936) | |
-| Functional ECO (release 1.4) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | | 0 moved; 239 added (at most 450), 205 removed (263), 651 nets rerouted (1,240) |
-| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | the same die, 54.8% | the same die, 54.8% |
-| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | the same within 0.02 points | RVT 91.9%, LVT 4.0%, SLVT 4.1% of cells (91.1%, 5.6%, 3.4% of area) | RVT 91.8%, LVT 4.0%, SLVT 4.2% of cells (91.0%, 5.6%, 3.4% of area) |
-| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | the same | after the ECO SS 1.036, TT 0.806 mW | after the ECO SS 1.040, TT 0.807 mW |
-| Slew, capacitance, fanout | Liberty limits | met | met | met | met (worst slew 0.312 ns of 0.32) |
-| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 29 ps, 314 ps, 15 ps | 29 ps, 315 ps, 15 ps | port skew 14 ps, port registers' mean insertion 315 ps |
-| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 70.9 mW | 70.9 mW | 70.9 mW |
-| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% |
-| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 | none above M7 | none above M7 |
-| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | 0 and pass | 0 and pass |
-| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% | 99.1% and 99.2% (patched bench) | 99.1% and 99.2% (patched bench) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 85% | 96.7% and 85% | 96.7% and 85% |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +5.0 ps func, +351 ps shift | +5.0 ps func, +351 ps shift | +5.0 ps func, +346 ps shift (ECO's own margin 5 ps, met) | +5.0 ps func, +341 ps shift (ECO's own margin 5 ps, met) | +5.0 ps func, +339 ps shift (ECO's own margin 5 ps, met) |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.7 ps func and shift | +10.2 ps func and shift | +10.5 ps func and shift (ECO's own margin 8 ps, met) | +8.4 ps func and shift (ECO's own margin 8 ps, met) | +7.2 ps func and shift (ECO's own margin 8 ps, missed by 0.8 ps after routing) |
+| Measurement throughput | 12,700 + 22,600 / `BUTTERFLIES` = 35,300 cycles | 29,203 cycles (bench workload) | 29,203 cycles | 29,203 cycles | 29,203 cycles | 29,203 cycles |
+| Cells as placed | about 50,000 (an estimate) | 56,970 standard cells, 14% over: 52,329 logic, 1,519 clock tree, 118 hold buffers, 3,000 other repair buffers, 4 ties | 57,002, 14% over (150 hold buffers) | 57,206, 14% over: 52,528 logic, 1,519 clock tree, 150 hold buffers, 3,005 other repair buffers, 4 ties | 57,240, 14% over: 52,586 logic, 1,519 clock tree, 133 hold buffers, 2,998 other repair buffers, 4 ties | 57,267, 14% over: 52,614 logic, 1,519 clock tree, 130 hold buffers, 3,000 other repair buffers, 4 ties |
+| Functional ECO (release 1.3) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | 0 moved; 215 added (at most 303), 11 removed (30), 468 nets rerouted (936) | | |
+| Functional ECO (release 1.4) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | | 0 moved; 239 added (at most 450), 205 removed (263), 651 nets rerouted (1,240) | |
+| Functional ECO (release 1.5) | no start cell moved; cells added, removed and nets rerouted within the change's bounds | | | | | 0 moved; 249 added (at most 463), 222 removed (274), 678 nets rerouted (1,232) |
+| Outline | 1.4 to 1 at 56%, die at most 32,100 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | 1.400 to 1, 54.8%, die 32,095.4 um2 | the same die, 54.8% | the same die, 54.8% | the same die, 54.9% |
+| Vt mix after leakage recovery, every standard cell | SLVT <= 25%, RVT >= 35% | RVT 92.0%, LVT 3.9%, SLVT 4.0% of cells (91.2%, 5.5%, 3.3% of area) | the same within 0.02 points | RVT 91.9%, LVT 4.0%, SLVT 4.1% of cells (91.1%, 5.6%, 3.4% of area) | RVT 91.8%, LVT 4.0%, SLVT 4.2% of cells (91.0%, 5.6%, 3.4% of area) | RVT 91.8%, LVT 4.0%, SLVT 4.2% of cells (91.0%, 5.6%, 3.5% of area) |
+| Leakage, before and after recovery | reported | SS 1.43 to 1.03 mW, TT 0.86 to 0.81 mW, 0.77 mW of it the SRAMs (estimate) | the same | after the ECO SS 1.036, TT 0.806 mW | after the ECO SS 1.040, TT 0.807 mW | sign-off's power check 0.811 mW at TT on the workload (release 1.4 0.811 in the same check) |
+| Slew, capacitance, fanout | Liberty limits | met | met | met | met (worst slew 0.312 ns of 0.32) | met (worst slew 0.298 ns of 0.32) |
+| Clock skew and insertion delay of `clk` at SS | port skew <= 50 ps | 29 ps skew, 314 ps insertion, port skew 15 ps | 29 ps, 314 ps, 15 ps | 29 ps, 315 ps, 15 ps | port skew 14 ps, port registers' mean insertion 315 ps | port skew 15 ps, port registers' mean insertion 315 ps |
+| Power on the workload at TT | reported | 70.9 mW, 47.4 mW of it in the SRAMs (estimate) | 70.9 mW | 70.9 mW | 70.9 mW | 70.9 mW |
+| Static IR drop a rail, with the bumps | <= 3% | VDD 1.38%, VSS 2.19% (estimate) | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% | VDD 1.38%, VSS 2.19% |
+| Routing layers | signals M1 to M7, supply M8, M9 | none above M7 | none above M7 | none above M7 | none above M7 | none above M7 |
+| DRC and LVS | no error beyond a stock block's | 0 and pass | 0 and pass | 0 and pass | 0 and pass | 0 and pass |
+| Testbench coverage | 90% lines and branches | 99.1% and 99.1% | 99.1% and 99.1% | 99.1% and 99.2% (patched bench) | 99.1% and 99.2% (patched bench) | 99.1% and 99.2% (patched bench) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% | 93.3% and 85% | 96.7% and 85% | 96.7% and 85% | 96.7% and 85% |
 
 ## Status
+
+Release 1.5 mends how the timestamp slot judges a timestamp taken at a
+frame's first beat (interface description, Timestamp stream). Release 1.4
+judged it against the discard set and the same-number cut as they stood
+before a first beat that the port had already accepted, so a timestamp taken
+at that beat's edge, or at the next edge after a cut by a frame with the
+same number, was discarded, and the new frame went out with
+`TIMESTAMP_MISSING` after the full wait. Release 1.5 marks a timestamp taken
+before the last accepted first beat (`slot_early`), and only such a
+timestamp is discarded by the same-number cut or by the number that the
+beat takes out of the discard set. The interface description now also
+states that a MAC sending a timestamp before its frame's first beat must
+send it no earlier than that beat when the frame cuts one with the same
+number that has no timestamp, or in the known limit. The change is
+`eco/first_beat.patch` (RTL and bench), which make applies after the patches
+of releases 1.3 and 1.4 to a copy under `build/first_beat`, and it goes into
+release 1.4's final database as a functional ECO by the same scripts (`make
+first-beat first-beat-views`, floorplan document, Functional ECO of release
+1.5). The ECO added 1 register, 216 gates and 6 input buffers, removed the
+222 cells that drove nothing afterwards (release 1.4's cones of the same
+points with the delay cells of its repair), moved no start cell and routed
+375 nets clean, and the repair took 10 Vt swaps for setup, 31 for hold and
+26 delay cells (`runs/26-first-beat-eco.rst`).
+
+Release 1.5 is signed off on a build made from an empty folder in this
+project's checkout, stage by stage: `make final views clipping-views`
+rebuilt releases 1.2 and 1.3, whose committed views came out byte for byte,
+and `make first-beat-views` built releases 1.4 and 1.5, with release 1.4's
+views again byte for byte. The last route of release 1.5's repair was run
+by hand after the kernel had killed it for memory (run record "Release 1.5
+ECO"). The sign-off runs of all four configurations on that build, with
+`--record`, gave SIGNOFF PASS for `ftm_engine` (29 passed),
+`ftm_engine_clipping` (30), `ftm_engine_timestamp` (30) and
+`ftm_engine_first_beat` (30), and the release runs gave SIGNOFF PASS for all
+four (30, 31, 31 and 31) with lock and record passing and nothing pending.
+No clean run from a fresh clone was made for release 1.5, so `make signoff`
+of the release commit from an empty build has not been run in one go.
+
+The patched copy passes `signoff run signoff/ftm_engine_first_beat.toml
+--only lock,design,bench,coverage,mutants`: its twelve bench runs, coverage
+of 99.1% of lines and 99.2% of branches, and mutants at 96.7% and 85% with
+release 1.1's four survivors. No mutant of the draw fell in the new logic.
+The bench's new parts of `timestamp_wait` fail on release 1.4's RTL at the
+three timestamps taken at or after the accepting edge and pass on release
+1.5's, and their rounds at the edge before pass on both. Of five hand-made
+mutants of the new logic four fail the bench, and the fifth, the discard
+set's exception taken without `slot_early`, survives, because by our
+reasoning no stream that keeps the numbering rule reaches the difference
+(`runs/26-first-beat-eco.rst`). The response testbench holds release 1.5's
+RTL to all 30 bounds, with the same-number cut and the known limit at their
+new edges, and its fail check catches all 26 checks.
 
 Release 1.4 mends how the engine pairs timestamps with frames (interface
 description, Timestamp stream). In release 1.3 a frame cut without a
@@ -229,18 +285,23 @@ Open items and known weaknesses:
   `result_ready`'s net that buffer cost the port's path into the new
   `result_data[57]` register 67 ps, which the setup repair won back with Vt
   swaps; port nets should be left without one (`runs/19-clipping-eco.rst`).
-- Release 1.4's hold at FF is +8.4 ps, at the ECO's 8 ps margin, on the
-  paths from the timestamp slot into the timestamp register. The margin
-  still covers the 4 to 6 ps that flat timing can lose, with 2 ps for the
-  difference between the ECO's timing and sign-off, but no more.
-- Release 1.4's worst slew is 0.312 ns against the limit of 0.32 ns, at
-  the D pin of `u_result_formatter.timestamp[46]`, on a buffer tree of the
-  new cones.
+- Release 1.5's hold at FF is +7.2 ps, 0.8 ps under the ECO's own 8 ps
+  margin, from `u_result_formatter.slot_time[25]` into `timestamp[25]`.
+  The repair brought it to +8.3 ps before its route, and routing and
+  extraction of the repaired nets took 1.0 ps. It still covers the 4 to 6 ps that a chip's
+  flat timing can lose on this kit, with about 1 ps to spare. The next ECO
+  on these paths should repair hold to a margin above 8 ps by what its
+  route takes. Release 1.4's was +8.4 ps on the same paths.
+- Release 1.5's ECO rebuilt release 1.4's cones of the same 57 points
+  whole, so it removed release 1.4's 193 ECO cells and 29 delay cells and
+  added their replacements, instead of editing the discard decision alone.
 - The ports can't tell a late timestamp from one sent ahead for the next
   frame with the same number when the three frames between them take no
-  timestamp. Release 1.4 then discards it as the late one (interface
+  timestamp, nor a cut frame's timestamp from one sent ahead for the frame
+  that cuts it with the same number. The engine discards such a timestamp
+  when it was taken before the new frame's first beat (interface
   description, Timestamp stream), so that frame is sent with
-  `TIMESTAMP_MISSING`.
+  `TIMESTAMP_MISSING`, and the MAC must send it no earlier than that beat.
 - Release 1.4's ECO, like release 1.3's, copies each cone whole, so the
   48 timestamp bits' load logic and the 78 buffers of its found and lost
   decisions were built again beside the block's own and the old logic
@@ -320,6 +381,23 @@ from a second clone of 8c4f675:
 and every sign-off run gave SIGNOFF PASS. `make timestamp timestamp-views`
 builds release 1.4 on top of release 1.3's build.
 
+Release 1.5 is the commit tagged `v1.5`. Its build was made stage by stage
+in this checkout from an empty build folder, and the sign-off and release
+runs ran on it between commits ee94dbf and 26bcf95, which differ only in
+release 1.5's views, sign-off configuration, recorded figures and
+documents:
+
+    signoff run signoff/ftm_engine.toml -D build=build/ftm_engine --record
+    signoff run signoff/ftm_engine_clipping.toml -D build=build/clipping -D base=build/ftm_engine --record
+    signoff run signoff/ftm_engine_timestamp.toml -D build=build/timestamp -D base=build/clipping --record
+    signoff run signoff/ftm_engine_first_beat.toml -D build=build/first_beat -D base=build/timestamp --record
+
+and then the same four with `--release` in place of `--record`. Every run
+gave SIGNOFF PASS, and the first three wrote `runs/signoff.csv` again
+unchanged. These are the commands that `make signoff` runs, at four threads
+for the first three instead of eight. `make first-beat first-beat-views`
+builds release 1.5 on top of release 1.4's build.
+
 Each release is rebuilt the same way from its own commit: clone it, link `build/` to an empty folder and run `make
 signoff`. The flow is pinned at eight
 threads, and release 1.1's clean run repeated the stage-by-stage build's
@@ -330,6 +408,14 @@ minutes in routing alone on the same kind of machine, so plan a release run
 for up to four hours on a slower one.
 
 ## Own scripts and mutants
+
+On release 1.5's build the own scripts of all four releases passed. On
+release 1.5 (`make first-beat-checks`) that is scan shift through the
+chains at 1,184, 1,184, 1,184, 1,185, 1,187, 1,184, 1,184 and 199 flops, four
+states on the patched RTL, Vt shares, the floorplan check 14 of 14, and the
+cell and hold buffer counts. `scripts/cell_classes.tcl` first stopped on
+the ECO's input buffer `first_beat_buffer6`, a buffer of no known class,
+and passed once it knew the `first_beat_` prefix.
 
 In release 1.4's clean run `make signoff` ran the own scripts of all three
 releases, and every one passed. On release 1.4 (`make timestamp-checks`)
@@ -389,7 +475,9 @@ then applies the release 1.3 patch to a copy (`make clipping-source`) and
 runs the patched model tests and `signoff run
 signoff/ftm_engine_clipping.toml --only design,bench` on it, does the same
 for release 1.4 (`make timestamp-source`, both patches, and
-`signoff/ftm_engine_timestamp.toml`) and holds release 1.5 to the interface
+`signoff/ftm_engine_timestamp.toml`) and release 1.5 (`make
+first-beat-source`, all three patches, and `signoff/ftm_engine_first_beat.toml`)
+and holds release 1.5 to the interface
 description's response bounds (`make response-bounds`), and beside all that the flow through global placement, `signoff run --early` on the globally
 placed database and the project's floorplan, pin plan, scan and constraint
 checks. The function checks and the flow run side by side. CI places
@@ -402,16 +490,20 @@ early sign-off, and the function side about 8, most of it the 30 mutants.
 With the patched copy's checks added, CI took 7.2 minutes in a fresh clone
 of 29ea7b7 with an empty home folder, and 5.8 minutes at ee72edc. With
 release 1.4's copy added it took 10.1 minutes in a fresh clone of 659150a
-with an empty home folder, beside a build of the layout.
+with an empty home folder, beside a build of the layout. With release 1.5's copy and
+the response testbench it took 11.2 minutes in a fresh clone of 97eb6ba with
+an empty home folder, beside sign-off runs.
 
 `make signoff` rebuilds every stage (synthesis, floorplan, placement, clock
 tree, routing, ECO, leakage recovery, fill, final database and views), then
 release 1.3's functional ECO on that final database (`make clipping
-clipping-views`) and release 1.4's on release 1.3's (`make timestamp
-timestamp-views`), and runs the whole sign-off of the three configurations,
-`signoff/ftm_engine.toml`, `signoff/ftm_engine_clipping.toml` and
-`signoff/ftm_engine_timestamp.toml`, with the project's own scripts on each
-(`make own-checks clipping-checks timestamp-checks`). `make pictures` draws the
+clipping-views`), release 1.4's on release 1.3's (`make timestamp
+timestamp-views`) and release 1.5's on release 1.4's (`make first-beat
+first-beat-views`), and runs the whole sign-off of the four configurations,
+`signoff/ftm_engine.toml`, `signoff/ftm_engine_clipping.toml`,
+`signoff/ftm_engine_timestamp.toml` and `signoff/ftm_engine_first_beat.toml`,
+with the project's own scripts on each (`make own-checks clipping-checks
+timestamp-checks first-beat-checks`). `make pictures` draws the
 unit picture from the final database, and `tests/formal/run.sh` runs the
 mutant proofs and the proofs of the register copies.
 
@@ -432,6 +524,6 @@ PASS from `signoff` counts as signed off.
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, the specification's limits and open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
-| `eco/` | the patches of releases 1.3 and 1.4 (RTL, model, cases, bench), the cone finder and the functional ECO script; the spare-cell ECO's scripts, outside the build (see Status) |
-| `views/` | hand-off LEF and Liberty at SS and FF, written by `make views`; release 1.3's in `views/clipping/` and release 1.4's in `views/timestamp/`, written by `make clipping-views` and `make timestamp-views` |
+| `eco/` | the patches of releases 1.3, 1.4 and 1.5 (RTL, model, cases, bench), the cone finder and the functional ECO script; the spare-cell ECO's scripts, outside the build (see Status) |
+| `views/` | hand-off LEF and Liberty at SS and FF, written by `make views`; release 1.3's in `views/clipping/`, release 1.4's in `views/timestamp/` and release 1.5's in `views/first_beat/`, written by `make clipping-views`, `make timestamp-views` and `make first-beat-views` |
 | `runs/` | the run table and a record of each run that decided something |
