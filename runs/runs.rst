@@ -391,6 +391,15 @@ Runs
      - 0 (incremental global route)
      - 0 router, 0 beyond stock
      - 8,206
+   * - release 1.5 clean run, make signoff SIGNOFF_FLAGS=--record from a fresh clone, stopped in release 1.4's ECO before any sign-off run (27)
+     - 7dcf9a3 (tag v1.5)
+     - base and release 1.3's ECO to GDS and views, equal to the committed views
+     -
+     -
+     -
+     -
+     -
+     -
 
 The first full pass's own scripts on its final netlist and database: scan
 shift through all eight chains passed (7 x 1,165 and 199 flops), the

@@ -25,8 +25,8 @@ unit.
 
 Release 1.5's figures come from its recorded sign-off run and the release
 runs on a build made from an empty folder, stage by stage (run record
-"Release 1.5 ECO", `runs/26-first-beat-eco.rst`); no clean run from a fresh
-clone was made for it. Release 1.4's figures come from its recorded clean run, `make signoff
+"Release 1.5 ECO", `runs/26-first-beat-eco.rst`); no `make signoff` of its
+commit has run to its end (see Status). Release 1.4's figures come from its recorded clean run, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of commit 8c4f675, and the release
 runs on that build (`runs/24-release-1.4.rst`). They equal those of the
 stage-by-stage build (`runs/23-timestamp-eco.rst`). Release 1.3's figures
@@ -84,19 +84,23 @@ points with the delay cells of its repair), moved no start cell and routed
 375 nets clean, and the repair took 10 Vt swaps for setup, 31 for hold and
 26 delay cells (`runs/26-first-beat-eco.rst`).
 
-Release 1.5 is signed off on a build made from an empty folder in this
-project's checkout, stage by stage: `make final views clipping-views`
-rebuilt releases 1.2 and 1.3, whose committed views came out byte for byte,
-and `make first-beat-views` built releases 1.4 and 1.5, with release 1.4's
-views again byte for byte. The last route of release 1.5's repair was run
-by hand after the kernel had killed it for memory (run record "Release 1.5
-ECO"). The sign-off runs of all four configurations on that build, with
-`--record`, gave SIGNOFF PASS for `ftm_engine` (29 passed),
+Release 1.5 is not signed off as the requirements define it, since no
+`make signoff` of its commit has run to its end. Its sign-off runs passed
+on a build made from an empty folder in this project's checkout, stage by
+stage, in which the last route of the ECO's repair was run by hand after
+the kernel had killed it for memory (run record "Release 1.5 ECO"): with
+`--record`, SIGNOFF PASS for `ftm_engine` (29 passed),
 `ftm_engine_clipping` (30), `ftm_engine_timestamp` (30) and
-`ftm_engine_first_beat` (30), and the release runs gave SIGNOFF PASS for all
-four (30, 31, 31 and 31) with lock and record passing and nothing pending.
-No clean run from a fresh clone was made for release 1.5, so `make signoff`
-of the release commit from an empty build has not been run in one go.
+`ftm_engine_first_beat` (30), and with `--release` SIGNOFF PASS for all
+four (30, 31, 31 and 31), lock and record passing and nothing pending. The
+clean run, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+7dcf9a3 with an empty build and nothing else on the machine, rebuilt
+releases 1.2 and 1.3, whose committed views came out byte for byte, and
+was stopped after 329 minutes in the route of release 1.4's ECO, since on
+that machine every stage took about 2.2 times as long as in release 1.4's
+clean run and the whole run needs about ten hours, more than the machine
+was available for. No sign-off run or own script ran in it
+(`runs/27-release-1.5-clean-run.rst`).
 
 The patched copy passes `signoff run signoff/ftm_engine_first_beat.toml
 --only lock,design,bench,coverage,mutants`: its twelve bench runs, coverage
@@ -250,6 +254,9 @@ What changed from release 1.0 to 1.1:
 
 Open items and known weaknesses:
 
+- Release 1.5 is not signed off as the requirements define it: no `make
+  signoff` of its commit has run to its end (see Status).
+
 - Release 1.1's hold at FF is +3.7 ps at sign-off. The sign-off command's
   notes on closing report hold inside a block reading 4 to 6 ps worse in a
   chip's flat timing on this kit, which is more than that. Release 1.2's
@@ -396,16 +403,19 @@ and then the same four with `--release` in place of `--record`. Every run
 gave SIGNOFF PASS, and the first three wrote `runs/signoff.csv` again
 unchanged. These are the commands that `make signoff` runs, at four threads
 for the first three instead of eight. `make first-beat first-beat-views`
-builds release 1.5 on top of release 1.4's build.
+builds release 1.5 on top of release 1.4's build. The clean run of 7dcf9a3
+rebuilt releases 1.2 and 1.3 and was stopped in release 1.4's ECO (`runs/27-release-1.5-clean-run.rst`).
 
 Each release is rebuilt the same way from its own commit: clone it, link `build/` to an empty folder and run `make
 signoff`. The flow is pinned at eight
 threads, and release 1.1's clean run repeated the stage-by-stage build's
 databases up to the tree byte for byte, and its ECO report and views
 exactly. It took 67 minutes, 29 of them in routing, with a peak of 24 GB in
-detailed routing. The stage-by-stage build of the same layout took 62
-minutes in routing alone on the same kind of machine, so plan a release run
-for up to four hours on a slower one.
+detailed routing. Release 1.4's clean run took 206 minutes for three
+releases. On the 2.0 GHz machine of release 1.5's clean run every stage
+took about 2.2 times as long as in release 1.4's, so the whole run of
+release 1.5 needs about ten hours there and about four and a half on the
+faster one. Plan the machine's time for the longer figure.
 
 ## Own scripts and mutants
 
